@@ -99,8 +99,9 @@ proc scan_chain_start {port_name} {
       return [[[$load getInst] findITerm Y] getNet]
     }
   }
-  set inner [odb::dbNet_create $block ${port_name}_scan]
-  scan_new_buffer ${port_name}_scan_buffer $net $inner [scan_centre $port]
+  set stem [scan_plain_name $port_name]
+  set inner [odb::dbNet_create $block ${stem}_scan]
+  scan_new_buffer ${stem}_scan_buffer $net $inner [scan_centre $port]
   return $inner
 }
 
@@ -127,7 +128,14 @@ proc scan_chain_end {port_name chain_net} {
     $driver disconnect
     scan_remove_ties $net
   }
-  return [scan_new_buffer ${port_name}_scan_buffer $chain_net $net [scan_centre $port]]
+  return [scan_new_buffer [scan_plain_name $port_name]_scan_buffer $chain_net $net [scan_centre $port]]
+}
+
+# New cells and nets take the port's name without brackets (scan_in[2] gives
+# scan_in_2): a bracket in a plain name is escaped differently by each tool
+# that writes or reads the netlist and its parasitics.
+proc scan_plain_name {port_name} {
+  return [string map {[ _ ] ""} $port_name]
 }
 
 proc scan_remove_ties {net} {

@@ -18,14 +18,17 @@ M4_PITCH       = 0.048      # SRAM pins sit on M4 tracks when the macro's y is a
 MACRO_X_GRID   = 0.108      # placement sites and M3 tracks both divide it
 
 # ---------------------------------------------------------------------------
-# Slice outline per revision (width x height from the specification)
+# Slice outline per revision (width x height from the specification, outline
+# at RTL freeze)
 # ---------------------------------------------------------------------------
 
-HEIGHT         = {"base": 90.0, "strip": 85.5}
+HEIGHT         = {"base": 93.0, "strip": 88.35}
 
-# Die and core coincide, so the edges snap down to whole sites and whole rows
-SITES          = math.floor(144.0 / SITE_WIDTH + 1e-9)
-SLICE_WIDTH    = SITES * SITE_WIDTH            # 143.964 um
+# Die and core coincide: the width snaps down to whole sites, the height up to
+# whole rows, so that snapping never takes the strip slice above its planned
+# utilization
+SITES          = math.floor(148.8 / SITE_WIDTH + 1e-9)
+SLICE_WIDTH    = SITES * SITE_WIDTH            # 148.770 um
 
 # ---------------------------------------------------------------------------
 # SRAM row: eight macros, four facing pairs, pins on the macro's west edge in R0
@@ -57,7 +60,7 @@ def snap_near(value, grid):
 
 
 def outline(revision):
-    rows = math.floor(HEIGHT[revision] / ROW_HEIGHT + 1e-9)
+    rows = math.ceil(HEIGHT[revision] / ROW_HEIGHT - 1e-9)
     return SLICE_WIDTH, rows * ROW_HEIGHT, rows
 
 

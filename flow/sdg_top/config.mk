@@ -68,6 +68,7 @@ export POST_FLOORPLAN_TCL     = flow/sdg_top/post_floorplan.tcl
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export FASTROUTE_TCL          = flow/sdg_top/fastroute.tcl
 
 # ============================================================================
 # Placement

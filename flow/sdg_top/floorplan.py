@@ -9,14 +9,16 @@ import os
 # ----------------------------------------------------------------------------
 # Outline figures
 # ----------------------------------------------------------------------------
-SLICE_WIDTH  = 144.0
-SLICE_HEIGHT = {"base": 90.0, "strip": 85.5}
+# Planned slice size (specification, outline at RTL freeze); the slice's own
+# outline snaps to its rows and sites and is read from its abstract
+SLICE_WIDTH  = 148.8
+SLICE_HEIGHT = {"base": 93.0, "strip": 88.35}
 SPINE_HEIGHT = 64.0
 CHANNEL      = 8.0
 COLUMNS      = 4
 MARGIN_X     = 5.1
 MARGIN_Y     = 5.0
-DIE          = {"base": (610.2, 254.0), "strip": (610.2, 245.0)}
+DIE          = {"base": (629.4, 260.0), "strip": (629.4, 250.7)}
 
 SITE_WIDTH   = 0.054
 ROW_HEIGHT   = 0.270

@@ -30,5 +30,26 @@ foreach entry $::top_regions {
   if {$members == 0} {
     error "post_floorplan: region $name matches no cell ($patterns)"
   }
-  puts "region $name: $members cells in $box"
+
+  # A register's next-state gate joins it when it feeds only the region. Left
+  # outside, it is placed past the region's edge, and every bit then crosses
+  # that edge three times (data in, next state back, register out).
+  set gates 0
+  foreach inst [$group getInsts] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set gate [$driver getInst]
+    if {[$gate getGroup] ne "NULL" || [[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} continue
+    set inside 1
+    foreach load [[$driver getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} { set inside 0 }
+    }
+    if {$inside} {
+      $group addInst $gate
+      incr gates
+    }
+  }
+  puts "region $name: $members cells and $gates next-state gates in $box"
 }

@@ -198,6 +198,7 @@ foreach flop $core_heads {
 set sorted [lmap point [lsort -integer -index 1 $points] { lindex $point 0 }]
 set total  [llength $sorted]
 
+set root_clock [[$block findBTerm clk_core] getNet]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set in_port  "scan_in\[$chain\]"
   set out_port "scan_out\[$chain\]"
@@ -224,8 +225,11 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set net [slice_pin_net $slice "scan_out\[$slice_chain\]"]
     set clock_net $slice_clock
   }
-  set net [lockup_latch scan_lockup_${chain}_$latches $net $clock_net \
-    [beside_pin $slice "scan_out\[[expr {$first_slice_chain + 1}]\]"]]
+  # The last latch sits at the scan output and takes the root clock: it
+  # launches on the falling edge, so the wire from the slice is timed ahead
+  # of it and only a short one behind it.
+  set net [lockup_latch scan_lockup_${chain}_$latches $net $root_clock \
+    [scan_centre [$block findBTerm $out_port]]]
   incr latches
   scan_chain_end $out_port $net
 

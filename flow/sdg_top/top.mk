@@ -39,7 +39,7 @@ TOP_ORFS_REVISION    = $(TOP_ORFS) REVISION=$(REVISION) WORK_HOME=$(TOP_WORK)
 
 TOP_SDC              = $(wildcard constraints/sdg_top*.sdc)
 TOP_CONFIG           = flow/sdg_top/config.mk
-TOP_SCRIPTS          = flow/sdg_top/floorplan.py flow/sdg_top/pdn.tcl flow/sdg_top/post_floorplan.tcl \
+TOP_SCRIPTS          = flow/sdg_top/floorplan.py flow/sdg_top/fastroute.tcl flow/sdg_top/pdn.tcl flow/sdg_top/post_floorplan.tcl \
                        flow/common/scan.tcl $(TOP_SDC)
 TOP_PLACE_SCRIPTS    = flow/sdg_top/scan_stitch.tcl flow/sdg_top/post_place.tcl flow/sdg_top/placed_checks.tcl
 TOP_ROUTE_CONFIG     = flow/sdg_top/route.mk
