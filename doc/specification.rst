@@ -881,11 +881,14 @@ of the top confirms the figure.
 Die
 ---
 
-The die is 4 × 144.0 + 3 × 8.0 µm of slices and channels, plus 5.1 µm at the
-west and east edges, 610.2 µm in all. Its height is 2 × 90.0 + 64.0 µm plus
-5.0 µm at the north and south edges, 254.0 µm in the base revision and
-2 × 85.5 + 64.0 + 10.0 = 245.0 µm in the strip revision. With the origin at
-the south-west corner, the rows lie as follows.
+The die follows from the outline at RTL freeze. It is 4 × 148.8 + 3 × 8.0 µm
+of slice slots and channels, plus 5.1 µm at the west and east edges, 629.4 µm
+in all. Its height is 2 × 93.0 + 64.0 µm plus 5.0 µm at the north and south
+edges, 260.0 µm in the base revision and 2 × 88.35 + 64.0 + 10.0 = 250.7 µm in
+the strip revision. The slices are placed against the spine, so a slice's
+snapped outline (93.150 or 88.560 µm tall) reaches 0.15 or 0.21 µm into the
+margin at the edge away from it. With the origin at the south-west corner, the
+rows lie as follows.
 
 .. list-table::
    :header-rows: 1
@@ -895,17 +898,17 @@ the south-west corner, the rows lie as follows.
      - Base
      - Strip
    * - South row of slices
-     - 5.0 to 95.0 µm
-     - 5.0 to 90.5 µm
+     - 4.85 to 98.0 µm
+     - 4.79 to 93.35 µm
    * - Spine
-     - 95.0 to 159.0 µm
-     - 90.5 to 154.5 µm
+     - 98.0 to 162.0 µm
+     - 93.35 to 157.35 µm
    * - North row of slices
-     - 159.0 to 249.0 µm
-     - 154.5 to 240.0 µm
+     - 162.0 to 255.15 µm
+     - 157.35 to 245.91 µm
    * - North edge
-     - 254.0 µm
-     - 245.0 µm
+     - 260.0 µm
+     - 250.7 µm
 
 Slice floorplan
 ---------------
@@ -913,14 +916,14 @@ Slice floorplan
 The slice's spine edge is its south edge in its own coordinates, and the edge
 away from the spine is its north edge. The rows on the south and north edges
 are removed, because the rails of those rows would lie half outside the die,
-where they take no via. Cells are therefore placed in 331 rows in the base
-slice and in 314 in the strip slice.
+where they take no via. Cells are therefore placed in 343 rows in the base
+slice and in 326 in the strip slice.
 
 The eight SRAMs stand in one row along the north edge, in four facing pairs.
 The macro's pins are on its west edge, so the west macro of each pair, the
 one with the even number, is mirrored (MY) and the east macro is in R0. The
-pin edges of both then face the pair's channel. The channels are 9.9
-to 10.0 µm wide. Pair p stands above quarter p of the slice, and the pair's
+pin edges of both then face the pair's channel. The channels are 10.0
+µm wide. Pair p stands above quarter p of the slice, and the pair's
 four compare lanes lie below it. The row is as far north as the outline
 allows with the macros on the grid of the M4 tracks, so that their M4 pins sit
 on tracks. The lower-left corners of the SRAMs are given in the following
@@ -937,44 +940,44 @@ table.
      - y, strip
    * - ``u_sram0``
      - MY
-     - 4.644 µm
-     - 61.872 µm
-     - 57.312 µm
+     - 5.184 µm
+     - 65.136 µm
+     - 60.528 µm
    * - ``u_sram1``
      - R0
-     - 23.004 µm
-     - 61.872 µm
-     - 57.312 µm
+     - 23.544 µm
+     - 65.136 µm
+     - 60.528 µm
    * - ``u_sram2``
      - MY
-     - 40.608 µm
-     - 61.872 µm
-     - 57.312 µm
+     - 42.444 µm
+     - 65.136 µm
+     - 60.528 µm
    * - ``u_sram3``
      - R0
-     - 58.968 µm
-     - 61.872 µm
-     - 57.312 µm
+     - 60.804 µm
+     - 65.136 µm
+     - 60.528 µm
    * - ``u_sram4``
      - MY
-     - 76.572 µm
-     - 61.872 µm
-     - 57.312 µm
+     - 79.596 µm
+     - 65.136 µm
+     - 60.528 µm
    * - ``u_sram5``
      - R0
-     - 94.932 µm
-     - 61.872 µm
-     - 57.312 µm
+     - 97.956 µm
+     - 65.136 µm
+     - 60.528 µm
    * - ``u_sram6``
      - MY
-     - 112.644 µm
-     - 61.872 µm
-     - 57.312 µm
+     - 116.856 µm
+     - 65.136 µm
+     - 60.528 µm
    * - ``u_sram7``
      - R0
-     - 131.004 µm
-     - 61.872 µm
-     - 57.312 µm
+     - 135.216 µm
+     - 65.136 µm
+     - 60.528 µm
 
 The rows stop 1.08 µm from each macro. A soft blockage covers each pair's
 channel from the north edge down to 2.16 µm below the macros' halo, which
@@ -1049,18 +1052,25 @@ stays exactly 64 µm high, and the channels between slices measure 7.956 to
 8.100 µm after snapping to the track grid. The die margins are 5.1 µm in x and
 5.0 µm in y, with the core 0.54 µm inside the die.
 
-``clk_core`` sits on M6 at y = 124.688 µm, the centre of the spine band that
-both revisions share. The west pins cannot move between revisions, so the
-clock pin cannot sit on each revision's own spine centre line (127.0 µm and
-122.5 µm). The AXI pins use every second track on M4 and M6, and the resets
+``clk_core`` sits on M6 at y = 127.632 µm, the centre of the spine band that
+both revisions share (98.0 to 157.35 µm). The west pins cannot move between
+revisions, so the clock pin cannot sit on each revision's own spine centre
+line (130.0 µm and 125.35 µm). The AXI pins use every second track on M4 and M6, and the resets
 and ``clk_ring`` sit at the south end of the band.
 
 Three placement regions hold cells that the data flow fixes to one place. The
 reset synchronizers sit in a 6 x 6 µm region at the spine centre, because their
 output gates the handshakes on every edge. The AXI capture sits between
-x = 4 and 16 µm, and the state-bus registers between x = 594.2 and 606.2 µm.
+x = 4 and 16 µm, and the state-bus registers between x = 613.4 and 625.4 µm.
 These regions took the base revision's placed setup slack from -51 ps to
 -14 ps. Setup repair with a 20 ps margin runs after detailed placement.
+
+Each region also holds the gate that drives a member register's data input
+when that gate feeds only the region. The detailed placer keeps other cells
+out of a region, so without this the AXI capture's next-state gates were
+placed past the region's east edge, and each bit crossed that edge three
+times. In run top-cts-base, 3,263 nets crossed x = 16 µm against 2,441 at
+x = 40 µm, and global routing overflowed along the west end of the spine.
 
 The top's own placed figures are given in the following table (runs
 top-place-base and top-place-strip, slow corner with ideal clocks).
@@ -1084,26 +1094,31 @@ top-place-base and top-place-strip, slow corner with ideal clocks).
      - 0 (M4 38.9%, M6 35.8% used)
      - 0 (M4 38.0%, M6 34.1% used)
 
-The early global route on the placed top shows no overflow, which supports the
-spine height of 64 µm. The full global route after the clock tree confirms it.
+The early global route on the placed top shows no overflow. The full global
+route after the clock tree in run top-cts-base did not converge: after 27 of
+30 extra passes it still overflowed, all of it within 20 µm of the west edge.
+About 2,400 nets cross the spine's west end, where the slices leave only the
+spine for horizontal wires, against about 2,900 tracks on M2, M4 and M6 after
+the platform's 25% reduction. The top therefore routes with a 15% reduction,
+besides the region change above.
 
 Strip revision
 --------------
 
-The strip revision takes 9.0 µm, one tenth of a base slice's height, from the
-north of the block. Each slice's slot loses 4.5 µm at the edge away from the
+The strip revision takes 9.3 µm, one tenth of a base slice's height, from the
+north of the block. Each slice's slot loses 4.65 µm at the edge away from the
 spine, and the snapped slice outline loses 17 rows (4.59 µm). The slice keeps
 its width, its macros and its spine-edge pins. RTL and netlist are the same in
 both revisions, and placement, clock tree and routing are redone.
 
 The following items move in the strip revision:
 
-* the north edge moves 9.0 µm south, and the north pins move with it while
+* the north edge moves 9.3 µm south, and the north pins move with it while
   keeping their order and x position,
-* the spine, with the top's cells, moves 4.5 µm south, and both rows keep
-  their spine edges against it, so the north row moves 4.5 µm south and the
-  south row keeps its south edge at 5.0 µm,
-* within each slice, the SRAM row moves 4.56 µm toward the spine.
+* the spine, with the top's cells, moves 4.65 µm south, and both rows keep
+  their spine edges against it, so the north row moves 4.65 µm south and the
+  south row's slot keeps its south edge at 5.0 µm,
+* within each slice, the SRAM row moves 4.608 µm toward the spine.
 
 The following items keep their place: the die width, the south edge, the
 pins on the west, east and south edges (position and layer), the slice width

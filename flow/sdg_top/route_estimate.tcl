@@ -5,6 +5,6 @@
 # Run through ORFS 'make run'. The overflow and the congestion map show
 # whether the spine carries the broadcast, packet and state bus wires.
 read_db $::env(ESTIMATE_ODB)
-source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(ESTIMATE_REPORT)
