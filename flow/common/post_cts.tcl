@@ -15,8 +15,16 @@ if {[info exists ::sram_clock_detached]} {
   sram_clock_attach clk_core $::env(SRAM_CLOCK_LEAD) slow
 }
 
+# Clock gates' branches delayed to the register tree (gate_balance.tcl)
+if {[info exists ::env(GATE_BALANCE_TCL)]} {
+  source $::env(GATE_BALANCE_TCL)
+  gate_balance clk_core $::env(GATE_BALANCE_THRESHOLD)
+}
+
 estimate_parasitics -placement
-if {![info exists ::env(SKIP_POST_CTS_SETUP_REPAIR)] || !$::env(SKIP_POST_CTS_SETUP_REPAIR)} {
+if {[info exists ::env(POST_CTS_SETUP_MAX_PASSES)]} {
+  repair_timing_helper -setup -max_passes $::env(POST_CTS_SETUP_MAX_PASSES)
+} else {
   repair_timing_helper -setup
 }
 repair_timing_helper -hold

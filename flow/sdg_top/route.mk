@@ -14,11 +14,15 @@ export POST_CTS_TCL           = flow/common/post_cts.tcl
 export FLOW_EXCEPTIONS_SDC    = constraints/top_flow_exceptions.sdc
 export HOLD_SLACK_MARGIN      = 10           # ps
 
-# Setup repair after the tree ran past 800 passes at -114 ps on the scan
-# outputs and the parser's clock-gate enables without gain, and again in
-# global routing. The top repairs hold only there, and its setup misses stand
-# in the run record.
-export SKIP_POST_CTS_SETUP_REPAIR = 1
+# The tree builder leaves the clock gates on the slices' tree, ahead of the
+# registers: their branches are delayed to the register tree before repair
+export GATE_BALANCE_TCL       = flow/sdg_top/gate_balance.tcl
+export GATE_BALANCE_THRESHOLD = 15           # ps
+
+# Setup repair after the tree once ran past 800 passes without gain, with the
+# gates' branches still early (run top-cts-base), so it is bounded. Repair in
+# global routing is skipped.
+export POST_CTS_SETUP_MAX_PASSES = 200
 export SKIP_INCREMENTAL_REPAIR    = 1
 
 # ============================================================================

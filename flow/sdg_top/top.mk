@@ -43,7 +43,7 @@ TOP_SCRIPTS          = flow/sdg_top/floorplan.py flow/sdg_top/fastroute.tcl flow
                        flow/common/scan.tcl $(TOP_SDC)
 TOP_PLACE_SCRIPTS    = flow/sdg_top/scan_stitch.tcl flow/sdg_top/post_place.tcl flow/sdg_top/placed_checks.tcl
 TOP_ROUTE_CONFIG     = flow/sdg_top/route.mk
-TOP_CTS_IN           = $(TOP_ROUTE_CONFIG) flow/common/post_cts.tcl constraints/top_flow_exceptions.sdc $(TOP_SDC) $(call TOP_SLICE_VIEWS,$(REVISION),views)
+TOP_CTS_IN           = $(TOP_ROUTE_CONFIG) flow/common/post_cts.tcl flow/sdg_top/gate_balance.tcl constraints/top_flow_exceptions.sdc $(TOP_SDC) $(call TOP_SLICE_VIEWS,$(REVISION),views)
 TOP_VIEWS_PLACED    ?= build/sdg_slice/$(REVISION)/views_placed
 TOP_SYNTH_VIEWS     ?= build/sdg_slice/base/views_placed
 TOP_FINAL_IN         = $(TOP_ROUTE_CONFIG) flow/sdg_top/pre_final_report.tcl $(TOP_SLICE_GDS)

@@ -1,0 +1,186 @@
+# ============================================================================
+# gate_balance.tcl : gated clock branches delayed to the register tree
+# ============================================================================
+
+# The tree builder balances the slices' clock pins against the registers by
+# delaying the register tree, but it leaves the clock gates on the slices'
+# tree, so most gates' registers arrive before the others (up to 80 ps at the
+# slow corner in run top-cts-base). Hops from them need more hold delay than
+# repair can give, and hops into them lose setup. A chain of buffers ahead of
+# each leading gate's clock pin takes up its lead, with the length chosen for
+# the smaller residual of both corners.
+proc gate_balance_pin_arrival {pin_name corner} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  dict for {clock corners} $times { return [expr {[dict get $corners $corner] * 1e12}] }
+  error "gate_balance: no clock arrives at $pin_name"
+}
+
+# Register clock pins below a net, through buffers and inverters
+proc gate_balance_sinks {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        lappend found [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+# Mean latency in ps of the listed pins that are register clock pins
+proc gate_balance_mean {latencies pins corner} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    if {[dict exists $latencies $pin $corner]} {
+      set sum [expr {$sum + [dict get $latencies $pin $corner] * 1e12}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc gate_balance_latencies {clock} {
+  sta::worst_slack_cmd max
+  set found {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} { error "gate_balance: $clock reaches no register" }
+  dict for {pin corners} [dict get $all $clock] {
+    dict set found [string map {\\ ""} [sta::get_full_name $pin]] $corners
+  }
+  return $found
+}
+
+set ::gate_balance_buffer BUFx4_ASAP7_75t_R
+
+# Rebuild a gate's delay chain with the given number of buffers
+proc gate_balance_chain {gate source count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::gate_balance_buffer]
+  if {$master eq "NULL"} { error "gate_balance: no master $::gate_balance_buffer" }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  set stem "gate_delay_[string map {. _ [ _ ] _ \\ ""} [$gate getName]]"
+  for {set index 0} {1} {incr index} {
+    set old [$block findInst ${stem}_$index]
+    if {$old eq "NULL"} break
+    set net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+  lassign [$gate getLocation] x y
+  set net $source
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${stem}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${stem}_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $clock_pin connect $net
+}
+
+proc gate_balance {clock threshold_ps} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set latencies [gate_balance_latencies $clock]
+  set corners [dict keys [lindex [dict values $latencies] 0]]
+
+  # Each gate's registers, and the registers behind no gate
+  set gates {}
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    set sinks [gate_balance_sinks [$output getNet]]
+    lappend gates [list $inst $sinks [[$inst findITerm CLK] getNet]]
+    lappend gated {*}$sinks
+  }
+  set gated [lsort -unique $gated]
+  set free {}
+  dict for {pin times} $latencies {
+    if {[lsearch -sorted $gated $pin] < 0} { lappend free $pin }
+  }
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [gate_balance_mean $latencies $free $corner]
+    puts [format "gate_balance: %d gates, %d free registers at %.1f ps mean (%s)" \
+      [llength $gates] [llength $free] [dict get $means $corner] $corner]
+  }
+
+  # Lead of each gate's registers at each corner
+  proc gate_balance_leads {latencies means sinks} {
+    set leads {}
+    dict for {corner mean} $means {
+      set branch [gate_balance_mean $latencies $sinks $corner]
+      dict set leads $corner [expr {$branch eq "" ? 0.0 : $mean - $branch}]
+    }
+    return $leads
+  }
+  set leading {}
+  foreach entry $gates {
+    lassign $entry gate sinks source
+    set leads [gate_balance_leads $latencies $means $sinks]
+    if {[tcl::mathfunc::min {*}[dict values $leads]] >= $threshold_ps} {
+      lappend leading [list $gate $sinks $source $leads]
+    }
+  }
+  puts "gate_balance: [llength $leading] gates lead by $threshold_ps ps or more at every corner"
+  if {![llength $leading]} return
+
+  # One buffer each gives each corner's step, then the chain length is set
+  foreach entry $leading {
+    lassign $entry gate sinks source leads
+    gate_balance_chain $gate $source 1
+  }
+  estimate_parasitics -placement
+  set latencies [gate_balance_latencies $clock]
+  set total 0
+  foreach entry $leading {
+    lassign $entry gate sinks source leads
+    set after [gate_balance_leads $latencies $means $sinks]
+    set best_count 0
+    set best_residual 1e9
+    for {set count 0} {$count <= 16} {incr count} {
+      set residual 0.0
+      dict for {corner lead} $leads {
+        set step [expr {max(1.0, $lead - [dict get $after $corner])}]
+        set residual [expr {max($residual, abs($lead - $count * $step))}]
+      }
+      if {$residual < $best_residual} {
+        set best_residual $residual
+        set best_count $count
+      }
+    }
+    gate_balance_chain $gate $source $best_count
+    incr total $best_count
+  }
+
+  estimate_parasitics -placement
+  set latencies [gate_balance_latencies $clock]
+  foreach entry $leading {
+    lassign $entry gate sinks source leads
+    set after [gate_balance_leads $latencies $means $sinks]
+    set text {}
+    dict for {corner lead} $leads {
+      lappend text [format "%s %.1f to %.1f ps" $corner $lead [dict get $after $corner]]
+    }
+    puts "gate_balance: [$gate getName] lead [join $text {, }]"
+  }
+  puts "gate_balance: $total delay buffers ahead of [llength $leading] gates"
+}
