@@ -21,8 +21,8 @@ ports, formats and registers are specified in the Tobago-SDG interface
 document.
 
 The block comes in two revisions with the same netlist. The base revision is
-610.2 × 254.0 µm. The strip revision is 610.2 × 245.0 µm and leaves a strip of
-9.0 µm along the north edge to the binning unit.
+629.4 × 260.0 µm. The strip revision is 629.4 × 250.7 µm and leaves a strip of
+9.3 µm along the north edge to the binning unit.
 
 Hand-off views
 ==============

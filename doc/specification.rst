@@ -1156,6 +1156,21 @@ Each slice view carries the slice's mean insertion delay at its corner as
 clock tree path arcs on ``clk_core``. The top's tree builder reads them and
 clocks each slice pin that much ahead of the top's own registers.
 
+The tree builder delays the top's register tree to match the slices, but it
+leaves the top's clock gates on the slices' side of the tree. In run
+top-cts-base the registers of 36 of the 65 gates arrived 15 to 80 ps ahead of
+the free registers at the slow corner, and hold repair stopped at -82.5 ps on
+a scan hop out of such a branch. After the tree, each gate whose registers
+lead by 15 ps or more at both corners therefore gets a chain of
+``BUFx4_ASAP7_75t_R`` ahead of its clock pin. The chain length leaves the
+smaller residual lead over the two corners.
+
+The last lockup latch of each core scan chain stands at the chain's scan
+output and is clocked from the root of ``clk_core``. It passes the bit on the
+falling edge, so the long wire from the slice is timed ahead of it and only a
+short one behind it. In run top-cts-base, with the latch beside the slice's
+pin, ``scan_out[5]`` missed its 100 ps functional budget by 114 ps.
+
 The two clocks are asynchronous. Paths between them pass only through
 ``sdg_sync``, and the data that they carry is held stable by the four-phase
 handshake. These paths, and those from the reset pins through the
