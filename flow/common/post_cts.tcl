@@ -22,8 +22,8 @@ if {[info exists ::env(GATE_BALANCE_TCL)]} {
 }
 
 estimate_parasitics -placement
-if {[info exists ::env(POST_CTS_SETUP_MAX_PASSES)]} {
-  repair_timing_helper -setup -max_passes $::env(POST_CTS_SETUP_MAX_PASSES)
+if {[info exists ::env(POST_CTS_SETUP_MAX_ITERATIONS)]} {
+  repair_timing_helper -setup -max_iterations $::env(POST_CTS_SETUP_MAX_ITERATIONS)
 } else {
   repair_timing_helper -setup
 }

@@ -89,10 +89,13 @@ slice-route: slice-cts
 	$(STAGE) slice-route-$(REVISION) --in $(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG) $(SLICE_ROUTE_IN) \
 	  --out $(SLICE_RESULTS)/5_route.odb -- $(SLICE_ORFS_REVISION) do-route
 
+# The last setup misses are mended by threshold-voltage swaps ahead of the
+# final report (eco.tcl), which leave the routing as it is
 slice-final: slice-route
 	$(STAGE) slice-final-$(REVISION) --in $(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SLICE_ROUTE_CONFIG) \
+	  flow/sdg_slice/eco.tcl $(SLICE_SDC) \
 	  --out $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.spef -- \
-	  $(SLICE_ORFS_REVISION) do-finish do-gds
+	  $(SLICE_ORFS_REVISION) PRE_FINAL_REPORT_TCL=flow/sdg_slice/eco.tcl do-finish do-gds
 
 # ============================================================================
 # Views for the top: abstract and one timing model a corner, without driver

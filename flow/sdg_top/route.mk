@@ -20,9 +20,11 @@ export GATE_BALANCE_TCL       = flow/sdg_top/gate_balance.tcl
 export GATE_BALANCE_THRESHOLD = 15           # ps
 
 # Setup repair after the tree once ran past 800 passes without gain, with the
-# gates' branches still early (run top-cts-base), so it is bounded. Repair in
-# global routing is skipped.
-export POST_CTS_SETUP_MAX_PASSES = 200
+# gates' branches still early (run top-cts-base). With -max_passes 200 it
+# still ran 2,400 iterations (35 min) from -149 to -72 ps on the gather's
+# lane registers (run top-route-base), so it is bounded by iterations.
+# Repair in global routing is skipped.
+export POST_CTS_SETUP_MAX_ITERATIONS = 1000
 export SKIP_INCREMENTAL_REPAIR    = 1
 
 # ============================================================================

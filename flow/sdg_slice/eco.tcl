@@ -1,0 +1,70 @@
+# ============================================================================
+# eco.tcl : threshold-voltage swaps on the routed slice
+# ============================================================================
+
+# Runs ahead of the final report, on the routed and filled slice. A cell on a
+# path that misses setup by the final extraction is swapped to the next faster
+# threshold voltage (R to L, L to SL). The flavours share their layout apart
+# from the implant layers, so the routing stays as it is.
+
+set ::eco_margin_ps  [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3}]
+set ::eco_rounds     6
+
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef [file join $::env(RESULTS_DIR) eco_extraction.spef]
+write_spef $eco_spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_spef
+}
+
+proc eco_faster_master {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> stem flavour]} { return "" }
+  set next [dict get {R L L SL} $flavour]
+  set master [[ord::get_db] findMaster ${stem}_ASAP7_75t_$next]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# The clock tree stays as built: a faster buffer there moves many registers
+proc eco_on_clock_tree {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set swapped 0
+for {set round 0} {$round < $::eco_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max [expr {$::eco_margin_ps * 1e-12}] \
+    -group_path_count 200 -endpoint_path_count 1]
+  puts [format "eco: round %d, %d endpoints below %s ps, worst %.2f ps" $round [llength $ends] \
+    $::eco_margin_ps [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 0}]]
+  if {![llength $ends]} break
+  set changed 0
+  set seen {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $seen $inst]} continue
+      dict set seen $inst 1
+      if {[eco_on_clock_tree $inst]} continue
+      set faster [eco_faster_master [[$inst getMaster] getName]]
+      if {$faster eq ""} continue
+      puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$faster getName]"
+      $inst swapMaster $faster
+      incr changed
+    }
+  }
+  incr swapped $changed
+  if {!$changed} break
+}
+
+puts [format "eco: %d swaps, setup %.2f ps, hold %.2f ps" $swapped \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+file delete $eco_spef
