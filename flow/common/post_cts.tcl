@@ -22,9 +22,7 @@ if {[info exists ::env(GATE_BALANCE_TCL)]} {
 }
 
 estimate_parasitics -placement
-if {[info exists ::env(POST_CTS_SETUP_MAX_ITERATIONS)]} {
-  repair_timing_helper -setup -max_iterations $::env(POST_CTS_SETUP_MAX_ITERATIONS)
-} else {
+if {![info exists ::env(SKIP_POST_CTS_SETUP_REPAIR)] || !$::env(SKIP_POST_CTS_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
 repair_timing_helper -hold

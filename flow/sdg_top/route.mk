@@ -19,12 +19,11 @@ export HOLD_SLACK_MARGIN      = 10           # ps
 export GATE_BALANCE_TCL       = flow/sdg_top/gate_balance.tcl
 export GATE_BALANCE_THRESHOLD = 15           # ps
 
-# Setup repair after the tree once ran past 800 passes without gain, with the
-# gates' branches still early (run top-cts-base). With -max_passes 200 it
-# still ran 2,400 iterations (35 min) from -149 to -72 ps on the gather's
-# lane registers (run top-route-base), so it is bounded by iterations.
-# Repair in global routing is skipped.
-export POST_CTS_SETUP_MAX_ITERATIONS = 1000
+# Setup repair after the tree does not converge on the gather's lane
+# registers at the spine centre: 2,400 iterations took 35 minutes from -149
+# to -72 ps (run top-route-base), and the misses stand as the design's. The
+# top repairs hold only, and repair in global routing is skipped.
+export SKIP_POST_CTS_SETUP_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR    = 1
 
 # ============================================================================
