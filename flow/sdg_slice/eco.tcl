@@ -13,10 +13,18 @@ set ::eco_rounds     6
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction runs in a session of its own: OpenRCX reorders the wires of the
+# database that it extracts, and the GDS streamed from those then missed three
+# M2 shapes that the database holds
 set eco_spef [file join $::env(RESULTS_DIR) eco_extraction.spef]
-write_spef $eco_spef
+set eco_script [file join $::env(RESULTS_DIR) eco_extraction.tcl]
+set stream [open $eco_script w]
+puts $stream "read_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]"
+puts $stream "define_process_corner -ext_model_index 0 X"
+puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $stream "write_spef $eco_spef"
+close $stream
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_spef
 }
@@ -67,4 +75,4 @@ for {set round 0} {$round < $::eco_rounds} {incr round} {
 
 puts [format "eco: %d swaps, setup %.2f ps, hold %.2f ps" $swapped \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-file delete $eco_spef
+file delete $eco_spef $eco_script
