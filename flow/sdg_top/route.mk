@@ -30,6 +30,8 @@ export SKIP_INCREMENTAL_REPAIR    = 1
 # Routing and antennas
 # ============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL   = flow/sdg_top/pre_global_route.tcl
+
 # Violations that the router cannot clear stop it here, not after 64 passes
 export DETAILED_ROUTE_END_ITERATION = 20
 
