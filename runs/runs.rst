@@ -20,4 +20,6 @@ top-place-strip     sdg_top    strip     placement   +4.8      0         +9.6   
 slice-cts-trial     sdg_slice  base      routing     -114.7    -529.5    repaired   0                       not run     not measured
 slice-route-base    sdg_slice  base      GDS         +7.6      0         +3.8       0                       clean       4,349
 top-cts-base        sdg_top    base      global rt.  -114      not read  -82.5      not final               not run     7,341 placed
+slice-route-freeze  sdg_slice  base      GDS         +4.7      0         +2.9       0                       clean       4,331
+strip-place-freeze  sdg_slice  strip     placement   +43.6     0         +40.5      not read                not run     4,060
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

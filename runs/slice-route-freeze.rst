@@ -1,6 +1,6 @@
-==================================================================
+====================================================================
 Run slice-route-freeze: state slice to GDS on the RTL-freeze outline
-==================================================================
+====================================================================
 
 The slice of the frozen RTL (commit ``29698e1``) was taken from floorplan to
 GDS on the outline that the specification derives at RTL freeze, 148.770 x
