@@ -59,10 +59,10 @@ mutants, and ``ir`` failed as listed in ``signoff/pending``. Its figures are in
 
 A run on the first ECO database failed ``lvs``: three M2 shapes of the
 database were missing from the GDS. That ECO extracted parasitics in the
-session that then wrote the DEF, and OpenRCX reorders the wires of the
-database it extracts (a DEF written after extraction was 22.5 MB against
-39.3 MB before, with the same routing). With the extraction in a session of
-its own, ``lvs`` passes.
+session that then wrote the DEF, and OpenRCX rewrites the wires of the
+database it extracts and drops the router's patches (a DEF written after
+extraction was 22.5 MB against 39.3 MB before, with the same routing). With
+the extraction in a session of its own, ``lvs`` passes.
 
 Not met or not judged here
 ==========================

@@ -13,9 +13,9 @@ set ::eco_rounds     6
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 
-# Extraction runs in a session of its own: OpenRCX reorders the wires of the
-# database that it extracts, and the GDS streamed from those then missed three
-# M2 shapes that the database holds
+# Extraction runs in a session of its own: OpenRCX rewrites the wires of the
+# database that it extracts and drops the router's patches, and the GDS
+# streamed from that database missed three M2 shapes
 set eco_spef [file join $::env(RESULTS_DIR) eco_extraction.spef]
 set eco_script [file join $::env(RESULTS_DIR) eco_extraction.tcl]
 set stream [open $eco_script w]
