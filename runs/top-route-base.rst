@@ -68,7 +68,44 @@ an earlier, stopped run of the stage had moved its log. Its database was
 complete, and detailed routing was started from it by the flow's targets
 ``do-5_2_route do-5_3_fillcell do-5_route`` at 14 threads.
 
-DETAILED_ROUTE
+Detailed routing
+================
+
+The first pass left 38,681 violations, and the second was under way when
+this record was written.
+
+Flat timing on estimates
+========================
+
+``scripts/flat_timing.py --source placed`` linked the top's clock-tree
+database and the routed slice's netlist flat, with parasitics estimated from
+placement for both, one mode and corner a session in sta. These are
+estimates, not sign-off figures.
+
+======  ======  ========  =======  ==========  =========  ===========
+Mode    Corner  Setup ps  Hold ps  Setup viol  Hold viol  Unannotated
+======  ======  ========  =======  ==========  =========  ===========
+func    slow    -219.4    -40.6    988         10         2,905
+shift   slow    +239.2    -49.7    0           3          2,905
+func    fast    +2.0      -104.6   0           602        2,905
+shift   fast    +578.0    -91.9    0           69         2,905
+======  ======  ========  =======  ==========  =========  ===========
+
+The worst setup path runs from ``axi_rvalid`` into the enable of the
+parser's bitmap clock gate. The input budget counts from the registers' mean
+arrival (856 ps), while the gate's clock pin sees the clock at 592 ps, ahead
+of the tree below it::
+
+  Startpoint: axi_rvalid (input port clocked by clk_core)
+  Endpoint: u_parser.u_finder.u_bitmap_gate.u_icg
+                      500.0 1356.0 v input external delay
+                            1667.0   data arrival time
+                      591.7 1529.7   clock network delay (propagated)
+                            -219.4   slack (VIOLATED)
+
+The enable comes straight from an input port through four gates. The slice
+keeps every gate enable off its inputs for this reason; the top's parser
+does not, and the RTL is frozen.
 
 Not met or not judged here
 ==========================

@@ -9,17 +9,20 @@ of eight state slices, and the changed registers leave on a four-lane,
 credit-flowed state bus. The block is built in ASAP7 at 1.066 GHz (0.938 ns) as a
 top level `sdg_top` over eight copies of the hardened slice `sdg_slice`, each with
 eight 64x64 two-port SRAMs, in two revisions: `base` and `strip` (the north edge
-cedes 9 um to the binning unit).
+cedes 9.3 um to the binning unit).
 
 ![State slice, base revision, routed: eight SRAMs on the north edge, pins on the spine edge (south)](runs/images/sdg_slice_base_routed.png)
 
 ## Status
 
-The RTL is frozen at commit `29698e1`. The slice is routed to GDS in the base
-revision and has had its first full sign-off run; the top has its clock tree and
-was in global routing when this pass was recorded. Nothing is signed off. Figures come
-from runs on the RTL, constraints and flow of commit `18d10ac`, each named in the
-table; the run records in `runs/` give their report lines.
+The RTL is frozen at commit `29698e1`. The slice is routed to GDS on the outline
+recomputed at RTL freeze, and its full sign-off run is OPEN: every check passes
+except the static IR drop, which is listed in `signoff/pending`. The top is placed
+on the matching die and has its clock tree and global route; its detailed route was still running when this pass was recorded, so the top has
+no GDS, no sign-off run and no routed flat timing yet. Nothing is
+signed off. Figures come from runs on the RTL, constraints and flow of commit
+`83628a1`, each named in the table; the run records in `runs/` give their
+report lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,55 +31,70 @@ table; the run records in `runs/` give their report lines.
 | Latency, AXI beat to last change on the state bus | at most 12 cycles | 12 | bench `latency` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, slice 29 / 20 | sign-off `mutants` |
 | Coverage, lines / branches | 90% / 90% | top 99.9% / 99.4%, slice 100% / 100% | sign-off `coverage` |
-| Slice setup, func, SS / FF | 0 ps | +7.6 ps / +160.3 ps | slice-route-base (sign-off `slack`) |
-| Slice hold, func, SS / FF | 0 ps | +9.7 ps / +3.8 ps | slice-route-base |
-| Slice sign-off checks | SIGNOFF PASS | FAIL: 24 passed; parasitics, power, ir failed (listed in `signoff/pending`) | slice-route-base |
-| Slice DRC, LVS, routing, equivalence, gate simulation | clean | all pass | slice-route-base |
-| Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 29,516 routed | slice-route-base |
-| Slice utilization | 45.6% base, 48% after the strip | 48.7% on the planned base outline (open) | slice-route-base |
-| Slice scan flush | every chain | 4 chains of 1,354 and 1,355, pass | `make scan-flush` on the routed slice |
-| SLVT share | at most 25% | slice 13.5%, top 6.3% | `make level-checks` |
+| Slice sign-off checks | SIGNOFF PASS | OPEN: 26 passed, `ir` listed | slice-route-freeze |
+| Slice setup / hold, func, worst corner | 0 ps | +4.7 ps (SS) / +2.9 ps (FF) | slice-route-freeze (sign-off `slack`) |
+| Slice DRC, LVS, routing, parasitics, equivalence, gate simulation | clean | all pass | slice-route-freeze |
+| Slice static IR drop | 0.5% | 1.01% VDD, 0.97% VSS at the SRAM row (open) | slice-route-freeze |
+| Slice power, workload | stated | 71.1 mW | slice-route-freeze |
+| Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 29,274 routed | slice-route-freeze |
+| Slice utilization | 45.6% base, 48% after the strip | 45.4% routed base, 45.0% placed strip | slice-route-freeze, strip-place-freeze |
+| Slice scan flush | every chain | 4 chains of 1,354 and 1,355, pass on the routed slice | `make scan-flush` |
+| SLVT share | at most 25% | slice 13.6%, top 6.4% | `make level-checks` |
 | Channels, pin sides, macro orientation | 10 um, spine edge, MX south row, FN/N pairs | pass | `make level-checks` |
 | Four-state simulation after reset | no unknown control output | fails on `sb_token_err` (open) | `make four-state` |
-| Top's own cells (plan 34,000) | 1.5 x 32,000 | 38,466 synthesized, 44,822 placed | top-cts-base |
-| Top setup / hold after the tree | 0 ps | -114 ps on scan outputs and a gate enable / -82.5 ps on scan inputs | top-cts-base |
-| Top routing, GDS, sign-off, flat timing | | not reached | top-cts-base |
+| Top's own cells (plan 34,000) | 1.5 x 32,000 | 38,466 synthesized, 44,647 placed | top-route-base |
+| Top placement, slow / fast, ideal clocks | 0 ps | setup -8.2 ps / hold +8.8 ps | top-route-base |
+| Top setup after the tree | 0 ps | not repaired: -149 ps on the gather's lane registers at the start of a stopped repair | top-route-base |
+| Top hold after the tree | 0 ps | -121 ps after 682 buffers (AXI inputs, slice scan outputs into lockup latches) | top-route-base |
+| Top global route | no overflow | 0 with a 5% routing reduction | top-route-base |
+| Top detailed route, GDS, sign-off | clean, SIGNOFF PASS | not finished in this pass | top-route-base |
+| Flat timing, placement parasitics | 0 ps | func setup -219.4 ps (slow), hold -104.6 ps (fast) | top-route-base (`scripts/flat_timing.py --source placed`) |
+| Slice clock against the top's registers | within 46.9 ps | slow -73.9 ps on `u_slice0` (fails), fast 40.7 ps | `make level-checks` on the top's tree |
 | Pin comparison between revisions | no difference on kept edges | clean at placement | top-place-strip |
-| Static IR drop | 0.5% slice, 2.5% top | not computed (open) | slice-route-base |
 
 ## RTL freeze
 
-The RTL is frozen at commit `29698e1`. The routed base slice counts 6,306.9 um²
-(standard cells 4,348.6, taps 85.7, SRAMs 1,872.6), and 48% after the strip then
-gives a slice of 148.8 x 93.0 um (base) and 148.8 x 88.35 um (strip), and a die of
-629.4 x 260.0 um (base) and 629.4 x 250.7 um (strip). The derivation is in the
-specification (Floorplan, Outline at RTL freeze). The layout runs of this pass
-still used the planned outline of 144.0 x 90.0 um, where the slice reads 48.7%.
+The RTL is frozen at commit `29698e1`. The routed base slice of the first pass
+counted 6,306.9 um² (standard cells 4,348.6, taps 85.7, SRAMs 1,872.6), and 48%
+after the strip then gives a slice of 148.8 x 93.0 um (base) and 148.8 x 88.35 um
+(strip), and a die of 629.4 x 260.0 um (base) and 629.4 x 250.7 um (strip). The
+derivation is in the specification (Floorplan, Outline at RTL freeze). The layout
+runs of this pass use that outline, snapped to 148.770 x 93.150 um and
+148.770 x 88.560 um.
 
 ## Open items
 
-- Top: detailed routing, GDS, its sign-off run, flat timing and the top scan flush
-  on a routed netlist are not run. After the tree the top misses setup by 114 ps
-  on `scan_out[5]` (a 100 ps functional budget on a chain that ends in a slice)
-  and on the parser's bitmap clock-gate enable, whose gate clock leads its flops,
-  and hold by 82.5 ps on scan inputs (run top-cts-base). Its tree was balanced
-  against slice views from the slice's clock-tree database, not the routed one.
-- Slice sign-off (`signoff/pending`): 16 nets with partial parasitics in the
-  command's extraction, while the routing check finds no open; power and IR drop
-  not computed because the scan stitcher names its port buffers with brackets
-  (`scan_out[2]_scan_buffer`), which the command's parasitics do not match. The
-  stitcher is to use plain names in the next layout run.
-- The outline recomputed at RTL freeze goes into the floorplan of the next runs,
-  of both revisions; the strip revision was not taken past placement in this pass.
+- Top: detailed routing had not finished (38,681 violations after the first
+  pass, run top-route-base), so the top has no GDS, no run of
+  `signoff run signoff/sdg_top.toml`, no routed flat timing and no scan flush on
+  a routed netlist. Its `[[crossing]]` entries wait for that run's drafts.
+- Top setup: the gather's lane registers at the spine centre miss by up to
+  149 ps after the tree, and repair does not converge there; flat timing
+  adds -219 ps from `axi_rvalid` into the parser's bitmap clock-gate enable,
+  which comes straight from the input while the gate's clock leads its tree.
+  Both call for RTL changes, and the RTL is frozen.
+- Top hold: -121 ps after repair, behind west leaves of the register tree
+  whose last buffer takes 130 to 140 ps at the fast corner. The tree builder
+  also leaves the clock gates on the slices' side of the tree; a delay chain
+  ahead of each leading gate (`flow/sdg_top/gate_balance.tcl`) takes up most
+  of that lead.
+- Clock across the levels: at the slow corner `u_slice0` runs 73.9 ps ahead of
+  the top's register mean, against 46.9 ps (placement parasitics).
+- Slice static IR drop: 1.01% (VDD) and 0.97% (VSS) against 0.5% at the SRAM
+  row; the grid over the row needs to be denser, which takes a new slice run.
+- Slice hold is +2.9 ps at the fast corner. Flat timing of a block can read
+  hold inside it a few ps worse than the block alone, which the routed flat
+  run has yet to show.
 - `sb_token_err` has no reset value, so the four-state run sees it unknown until
   the first token. The interface leaves it undefined while `sb_token` is 0, but
   the check counts it as a control output and fails; it stays a listed miss.
 - The slice's remaining mutant survivor (rank stage, `present`) changes only
   packet lanes that are not valid, which the interface leaves undefined.
 - `sdg_burst_queue` and `sdg_draw_queue` repeat the same FIFO body.
-- `make signoff` was not run end to end in this pass: its slice half was run by
-  stages (`make slice-views`, then `signoff run signoff/sdg_slice.toml`), which took
-  about 2 h 40 min on a shared machine (detailed routing 76 min, sign-off 28 min).
+- The strip revision was taken to placement only (strip-place-freeze).
+- `make signoff` was not run end to end in this pass. Its slice half was run by
+  stages: the slice from floorplan to views took about 2 h 10 min on a shared
+  machine (detailed routing 90 min) and its sign-off run 26 min.
 
 ## Layout of the repository
 
@@ -104,7 +122,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the slice flow through placement with its placed-report gate and floorplan check,
 the checks' own failure on bad inputs, the placed slice's views, and
 `signoff run --early` on the placed slice and on the top's synthesized netlist.
-It took 23 minutes in a clean clone while other runs shared the machine.
+It took 25 minutes in a clean clone while other runs shared the machine.
 
 Other targets:
 
@@ -119,7 +137,8 @@ Other targets:
 Each flow stage runs through `scripts/stage.py`, which reruns it when the content of
 its inputs, its command or its thread count changes. Keep the thread count fixed
 (`SLICE_THREADS=8`, `TOP_THREADS=6` for the runs above), since a run repeats exactly
-only at the same count.
+only at the same count. The top's detailed route of run top-route-base ran at 14
+threads, outside `stage.py`, as its record says.
 
 Tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` with its
 asap7 platform, OpenROAD, Yosys, Verilator, Icarus, KLayout and the `signoff`
