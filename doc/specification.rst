@@ -1100,8 +1100,12 @@ route after the clock tree in run top-cts-base did not converge: after 27 of
 30 extra passes it still overflowed, all of it within 20 µm of the west edge.
 About 2,400 nets cross the spine's west end, where the slices leave only the
 spine for horizontal wires, against about 2,900 tracks on M2, M4 and M6 after
-the platform's 25% reduction. The top therefore routes with a 15% reduction,
-besides the region change above.
+the platform's 25% reduction. The top is therefore placed with a 15%
+reduction, besides the region change above. Global routing with 15% still
+overflowed at the capture region's east edge, where the hold buffers of the
+read-data inputs, kept outside the region, add about 1,000 crossing nets
+(run top-route-base). Global routing therefore works with 5%, and converged
+without overflow.
 
 Strip revision
 --------------
