@@ -52,6 +52,12 @@ which the input budgets count from::
 The same late leaves sit behind the lockup latches that take the slices'
 scan outputs (-107.5 ps on ``scan_lockup_0_1``).
 
+Those leaves are spread wide for their few sinks: ``clkbuf_leaf_69`` drives 5
+registers from x = 14.6 to 116.8 um, and ``clkbuf_leaf_7`` 5 from x = 14.6 to
+156.3 um. The top's registers are sparse in the 64 um spine, and the tree
+builder's clusters then take in registers 100 um or more apart. A smaller
+cluster diameter for the top's tree is the next thing to try.
+
 Global routing
 ==============
 

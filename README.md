@@ -74,7 +74,8 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
   which comes straight from the input while the gate's clock leads its tree.
   Both call for RTL changes, and the RTL is frozen.
 - Top hold: -121 ps after repair, behind west leaves of the register tree
-  whose last buffer takes 130 to 140 ps at the fast corner. The tree builder
+  whose last buffer takes 130 to 140 ps at the fast corner, each driving a
+  handful of registers up to 140 um apart. The tree builder
   also leaves the clock gates on the slices' side of the tree; a delay chain
   ahead of each leading gate (`flow/sdg_top/gate_balance.tcl`) takes up most
   of that lead.
