@@ -14,6 +14,12 @@ export POST_CTS_TCL           = flow/common/post_cts.tcl
 export FLOW_EXCEPTIONS_SDC    = constraints/top_flow_exceptions.sdc
 export HOLD_SLACK_MARGIN      = 10           # ps
 
+# With the builder's own choice (50 um) a leaf took in a handful of the
+# sparse top registers 100 um or more apart, and hold repair stopped at
+# -121 ps with 682 buffers (run top-route-base); at 20 um it stopped at
+# -52.7 ps with 96 (run top-cts-d20)
+export CTS_CLUSTER_DIAMETER   = 20           # um
+
 # The tree builder leaves the clock gates on the slices' tree, ahead of the
 # registers: their branches are delayed to the register tree before repair
 export GATE_BALANCE_TCL       = flow/sdg_top/gate_balance.tcl

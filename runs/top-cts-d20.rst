@@ -1,0 +1,38 @@
+==================================================
+Run top-cts-d20: top clock tree at a 20 um cluster
+==================================================
+
+The placed top of run top-route-base was given a new clock tree with the
+tree builder's sink clusters held to 20 um (``CTS_CLUSTER_DIAMETER = 20``),
+everything else as in that run (gate branch delays, hold repair only), in a
+scratch folder at 3 threads while that run's detailed route used the rest of
+the machine. The run stopped after the tree and its repair; it was not
+routed.
+
+Result
+======
+
+=============================================  ==============  =============
+Figure                                         top-route-base  top-cts-d20
+=============================================  ==============  =============
+Cluster diameter                               50 um (own)     20 um
+Free registers' mean arrival, slow / fast      773.3 / 560.9   759.6 / 547.6
+Gates given delay chains / buffers             27 / 57         23 / 40
+Hold endpoints before repair                   3,229           2,931
+Worst hold before repair                       -158 ps         -109.6 ps
+Worst hold after repair                        -121 ps         -52.7 ps
+Hold buffers                                   682             96
+=============================================  ==============  =============
+
+The repair again stopped (RSZ-0064), now on a lockup latch that takes a
+slice's scan output::
+
+    final |       0 |      96 |            0 |    +0.3% | -52.671 | -3244.537 | scan_lockup_1_1/D
+
+Fewer hold buffers also means fewer of the nets that crowd the AXI capture
+region's east edge. The flow now builds the top's tree at 20 um.
+
+Not run
+=======
+
+Global and detailed routing, and every check after them, on this tree.

@@ -78,7 +78,9 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
   handful of registers up to 140 um apart. The tree builder
   also leaves the clock gates on the slices' side of the tree; a delay chain
   ahead of each leading gate (`flow/sdg_top/gate_balance.tcl`) takes up most
-  of that lead.
+  of that lead. A trial tree with 20 um clusters (run top-cts-d20) ended hold repair at
+  -52.7 ps with 96 buffers instead of 682, and the flow now uses it; it has
+  not been routed.
 - Clock across the levels: at the slow corner `u_slice0` runs 73.9 ps ahead of
   the top's register mean, against 46.9 ps (placement parasitics).
 - Slice static IR drop: 1.01% (VDD) and 0.97% (VSS) against 0.5% at the SRAM
