@@ -1102,10 +1102,11 @@ About 2,400 nets cross the spine's west end, where the slices leave only the
 spine for horizontal wires, against about 2,900 tracks on M2, M4 and M6 after
 the platform's 25% reduction. The top is therefore placed with a 15%
 reduction, besides the region change above. Global routing with 15% still
-overflowed at the capture region's east edge, where the hold buffers of the
-read-data inputs, kept outside the region, add about 1,000 crossing nets
-(run top-route-base). Global routing therefore works with 5%, and converged
-without overflow.
+overflowed at the capture region's east edge (run top-route-base), and did so
+again on a tree with 96 hold buffers in place of 682 (run top-cts-d20), so
+the demand there is the capture, parser and west slices' wiring rather than
+the repair. Global routing therefore works with 5%, and converged without
+overflow.
 
 Strip revision
 --------------

@@ -29,10 +29,18 @@ slice's scan output::
 
     final |       0 |      96 |            0 |    +0.3% | -52.671 | -3244.537 | scan_lockup_1_1/D
 
-Fewer hold buffers also means fewer of the nets that crowd the AXI capture
-region's east edge. The flow now builds the top's tree at 20 um.
+The flow now builds the top's tree at 20 um.
+
+Global routing of this tree with the placement's 15% reduction (the 5% of
+``pre_global_route.tcl`` left out) still overflowed at the west end of the
+spine, by 293 in 114 cells after 15 passes and 307 in 126 after 20, and was
+stopped there. The hold buffers of the read-data inputs are therefore not
+the main cause of that overflow, though 1,080 of their nets crossed x = 16 um
+in run top-route-base: the crossing demand of the capture, parser and west
+slices' wires is. The 5% reduction for global routing stays.
 
 Not run
 =======
 
-Global and detailed routing, and every check after them, on this tree.
+Global routing at 5% and detailed routing on this tree, and every check
+after them.
