@@ -77,8 +77,22 @@ complete, and detailed routing was started from it by the flow's targets
 Detailed routing
 ================
 
-The first pass left 38,681 violations, and the second was under way when
-this record was written.
+Detailed routing at 14 threads converged slowly, at about 20 to 30 minutes
+a pass:
+
+======  ==========
+Pass    Violations
+======  ==========
+0       38,681
+1       14,265
+2       12,349
+3       6,665
+4       5,790
+======  ==========
+
+The fifth pass was under way when this record was written, and the route
+could not end inside the session. The slice, with 29,000 cells, went from
+11,427 to 0 in eight passes (run slice-route-freeze).
 
 Flat timing on estimates
 ========================

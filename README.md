@@ -65,7 +65,7 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
 ## Open items
 
 - Top: detailed routing had not finished (38,681 violations after the first
-  pass, run top-route-base), so the top has no GDS, no run of
+  pass and 5,790 after the fifth, run top-route-base), so the top has no GDS, no run of
   `signoff run signoff/sdg_top.toml`, no routed flat timing and no scan flush on
   a routed netlist. Its `[[crossing]]` entries wait for that run's drafts.
 - Top setup: the gather's lane registers at the spine centre miss by up to
