@@ -76,3 +76,37 @@ reason = "scan flops are swapped in and stitched after synthesis"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock or enters a slice"
+
+# ============================================================================
+# Clock-domain crossings (from the check's drafts on the placed top of run
+# top-final-base; specification, Ring node and crossing, and Clocking)
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing.acknowledge", "u_crossing.request"]
+reason = "four-phase request and acknowledge between clk_ring and clk_core, a two-flop sdg_sync on each side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset.u_first", "u_ring_reset.u_second"]
+reason = "ring reset, asserted asynchronously and released through sdg_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.u_first", "u_core_reset.u_second"]
+reason = "core reset, asserted asynchronously and released through sdg_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.read_data"]
+to     = ["u_ring_node.hold_data"]
+reason = "read data held by the core side from the access until the request falls; the ring side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.hold_data", "u_ring_node.hold_write", "u_ring_node.hold_address"]
+to     = ["u_registers.bucket_base", "u_registers.read_data", "u_registers.slice_enable"]
+reason = "request word held by the ring side while its request is high; the core side takes it on the synchronized request"

@@ -7,6 +7,9 @@
 # content of its inputs or its command changes.
 REVISION            ?= base
 TOP_THREADS         ?= 4
+# Detailed routing is most of the top's run and scales with threads: the
+# route and final stages take their own count
+TOP_ROUTE_THREADS   ?= $(TOP_THREADS)
 PYTHON              ?= python3
 OPENROAD            ?= openroad
 STAGE                = $(PYTHON) scripts/stage.py
@@ -36,6 +39,7 @@ TOP_ORFS             = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                        DESIGN_CONFIG=flow/sdg_top/config.mk NUM_CORES=$(TOP_THREADS) \
                        DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_RTL='$(TOP_RTL)' TOP_BUILD=$(TOP_BUILD)
 TOP_ORFS_REVISION    = $(TOP_ORFS) REVISION=$(REVISION) WORK_HOME=$(TOP_WORK)
+TOP_ORFS_ROUTE       = $(TOP_ORFS_REVISION) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 TOP_SDC              = $(wildcard constraints/sdg_top*.sdc)
 TOP_CONFIG           = flow/sdg_top/config.mk
@@ -97,12 +101,12 @@ top-cts: top-place
 top-route: top-cts
 	$(STAGE) top-route-$(REVISION) --in $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
 	  flow/sdg_top/pre_global_route.tcl \
-	  --out $(TOP_RESULTS)/5_route.odb -- $(TOP_ORFS_REVISION) do-route
+	  --out $(TOP_RESULTS)/5_route.odb -- $(TOP_ORFS_ROUTE) do-route
 
 top-final: top-route
 	$(STAGE) top-final-$(REVISION) --in $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_FINAL_IN) \
 	  --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef -- \
-	  $(TOP_ORFS_REVISION) do-finish do-gds
+	  $(TOP_ORFS_ROUTE) do-finish do-gds
 
 # ============================================================================
 # Floorplan rules across both revisions, picture, early global route
