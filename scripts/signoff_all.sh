@@ -6,7 +6,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 REVISIONS=${*:-base strip}
-THREADS=${SIGNOFF_THREADS:-8}
+# The thread counts of the recorded runs: a stage repeats exactly only at
+# the count that it ran with
+SLICE_THREADS=${SLICE_THREADS:-8}
+TOP_THREADS=${TOP_THREADS:-6}
+TOP_ROUTE_THREADS=${TOP_ROUTE_THREADS:-14}
 LOGS=build/release
 mkdir -p "$LOGS"
 failed=()
@@ -37,10 +41,11 @@ verdict() {
 # ============================================================================
 
 for revision in $REVISIONS; do
-    step "slice_$revision" make slice-views REVISION="$revision" SLICE_THREADS="$THREADS"
+    step "slice_$revision" make slice-views REVISION="$revision" SLICE_THREADS="$SLICE_THREADS"
 done
 for revision in $REVISIONS; do
-    step "top_$revision" make top-final REVISION="$revision" TOP_THREADS="$THREADS"
+    step "top_$revision" make top-final REVISION="$revision" TOP_THREADS="$TOP_THREADS" \
+        TOP_ROUTE_THREADS="$TOP_ROUTE_THREADS"
 done
 
 # ============================================================================

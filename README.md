@@ -139,9 +139,9 @@ Other targets:
 
 Each flow stage runs through `scripts/stage.py`, which reruns it when the content of
 its inputs, its command or its thread count changes. Keep the thread count fixed
-(`SLICE_THREADS=8`, `TOP_THREADS=6` for the runs above), since a run repeats exactly
-only at the same count. The top's detailed route of run top-route-base ran at 14
-threads, outside `stage.py`, as its record says.
+(`SLICE_THREADS=8`, `TOP_THREADS=6` and `TOP_ROUTE_THREADS=14` for the top's
+routing and final stages, the defaults of `make signoff`), since a run repeats
+exactly only at the same count.
 
 Tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` with its
 asap7 platform, OpenROAD, Yosys, Verilator, Icarus, KLayout and the `signoff`
