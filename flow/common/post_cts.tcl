@@ -21,6 +21,12 @@ if {[info exists ::env(GATE_BALANCE_TCL)]} {
   gate_balance clk_core $::env(GATE_BALANCE_THRESHOLD)
 }
 
+# Hold delay cells that the platform's don't-use list bars (HB1xp67 to
+# HB4xp67), freed for hold repair only
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+
 estimate_parasitics -placement
 if {![info exists ::env(SKIP_POST_CTS_SETUP_REPAIR)] || !$::env(SKIP_POST_CTS_SETUP_REPAIR)} {
   repair_timing_helper -setup

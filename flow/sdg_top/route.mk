@@ -16,8 +16,8 @@ export HOLD_SLACK_MARGIN      = 10           # ps
 
 # With the builder's own choice (50 um) a leaf took in a handful of the
 # sparse top registers 100 um or more apart, and hold repair stopped at
-# -121 ps with 682 buffers (run top-route-base); at 20 um it stopped at
-# -52.7 ps with 96 (run top-cts-d20)
+# -121 ps (run top-route-base); at 20 um it stopped at -52.7 ps (run
+# top-cts-d20), both with BUFx2 alone
 export CTS_CLUSTER_DIAMETER   = 20           # um
 
 # The tree builder leaves the clock gates on the slices' tree, ahead of the
@@ -32,11 +32,23 @@ export GATE_BALANCE_THRESHOLD = 15           # ps
 export SKIP_POST_CTS_SETUP_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR    = 1
 
+# Hold repair with BUFx2 alone put about 2,100 buffers on the parser's
+# read-data bitmap inputs at the spine's west end (run top-final-base), 83%
+# of the cell area at x = 16 to 20 um, where global routing overflows at
+# a 15% reduction and detailed routing stalled. With the delay cells the
+# repair placed 2,349 cells, 657 of them west of x = 24 um against 2,133
+# (run top-grt-hb).
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
 # ============================================================================
 # Routing and antennas
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL   = flow/sdg_top/pre_global_route.tcl
+# Global routing keeps the placement's 15% reduction (fastroute.tcl). It
+# overflowed at the spine's west end while the hold buffers there were BUFx2,
+# and a 5% reduction then left detailed routing stalled at 6,249 violations
+# (run top-final-base); with the delay cells it converged at 15% with no
+# overflow (run top-grt-hb).
 
 # Violations that the router cannot clear stop it here, not after 64 passes
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -100,7 +100,6 @@ top-cts: top-place
 
 top-route: top-cts
 	$(STAGE) top-route-$(REVISION) --in $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
-	  flow/sdg_top/pre_global_route.tcl \
 	  --out $(TOP_RESULTS)/5_route.odb -- $(TOP_ORFS_ROUTE) do-route
 
 top-final: top-route
