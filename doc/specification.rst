@@ -1102,11 +1102,15 @@ About 2,400 nets cross the spine's west end, where the slices leave only the
 spine for horizontal wires, against about 2,900 tracks on M2, M4 and M6 after
 the platform's 25% reduction. The top is therefore placed with a 15%
 reduction, besides the region change above. Global routing with 15% still
-overflowed at the capture region's east edge (run top-route-base), and did so
-again on a tree with 96 hold buffers in place of 682 (run top-cts-d20), so
-the demand there is the capture, parser and west slices' wiring rather than
-the repair. Global routing therefore works with 5%, and converged without
-overflow.
+overflowed at the capture region's east edge (runs top-route-base and
+top-cts-d20). Hold repair after the tree had put 4,498 ``BUFx2`` there, 2,133
+of them west of x = 24 µm on the read data into the parser's bitmap, which
+filled 83% of the cells' room at x = 16 to 20 µm. A 5% reduction let global
+routing converge, but detailed routing then stalled at 6,249 violations (run
+top-final-base). Hold repair at the top may therefore use the delay cells
+``HB1xp67`` to ``HB4xp67``, which the platform's list otherwise bars: it then
+places 2,349 cells, 657 of them west of x = 24 µm, and global routing
+converges at the placement's 15% with no overflow (run top-grt-hb).
 
 Strip revision
 --------------

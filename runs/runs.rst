@@ -24,4 +24,6 @@ slice-route-freeze  sdg_slice  base      GDS         +4.7      0         +2.9   
 strip-place-freeze  sdg_slice  strip     placement   +43.6     0         +40.5      not read                not run     4,060
 top-route-base      sdg_top    base      detail rt.  not read  not read  -121       0                       not run     7,302 placed
 top-cts-d20         sdg_top    base      clock tree  not read  not read  -52.7      not run                 not run     7,302 placed
+top-final-base      sdg_top    base      detail rt.  not read  not read  -52.7      0 (5% reduction)        6,249 left  7,302 placed
+top-grt-hb          sdg_top    base      global rt.  not read  not read  -76.9      0                       not run     7,302 placed
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -1,0 +1,58 @@
+============================================================
+Run top-grt-hb: hold delay cells, global routing at 15%
+============================================================
+
+The placed top of run top-route-base was given its clock tree again with
+hold repair free to use the delay cells ``HB1xp67`` to ``HB4xp67``
+(``HOLD_DELAY_CELLS`` in ``route.mk``, freed in ``post_cts.tcl`` before the
+repair), by ``make top-cts REVISION=base TOP_THREADS=6`` with placement held.
+It was then globally routed with the placement's 15% reduction, without the
+5% of run top-final-base, by the flow's target ``do-5_1_grt`` at 14 threads
+with ``PRE_GLOBAL_ROUTE_TCL`` pointed at an empty file. Detailed routing was
+not started in the session.
+
+Clock tree and hold repair
+==========================
+
+=============================================  ===============  ===========
+Figure                                         top-final-base   top-grt-hb
+=============================================  ===============  ===========
+Hold endpoints before repair                   2,931            2,931
+Worst hold before repair                       -109.6 ps        -109.6 ps
+Worst hold after repair                        -52.7 ps         -76.9 ps
+Hold TNS after repair                          -3,244.5 ps      -3,765.4 ps
+Hold cells in the database                     4,498 BUFx2      2,227 HB4xp67, 122 BUFx2
+Their area                                     327.9 um2        236.2 um2
+Of them west of x = 24 um                      2,133            657
+=============================================  ===============  ===========
+
+The repair again stopped (RSZ-0064), now on the parser's bitmap::
+
+    final |     125 |       2 |            0 |    +0.2% | -76.860 | -3765.364 | u_parser.u_finder.bitmap[89]$_DFF_P_/D
+
+Hold after the tree is worse by 24 ps at its worst and 521 ps in total.
+Those misses are left to an ECO on the routed database.
+
+Global routing
+==============
+
+With the placement's 15% reduction, global routing converged with no
+overflow after 13 passes in 5.6 minutes, where the BUFx2 tree of run
+top-cts-d20 overflowed by 307 in 126 cells after 20::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             1622810        536643           33.07%             0 /  0 /  0
+  M3             1985529        439116           22.12%             0 /  0 /  0
+  M4             1545876        556045           35.97%             0 /  0 /  0
+  M5             1485722        149946           10.09%             0 /  0 /  0
+  M6             1023688        283247           27.67%             0 /  0 /  0
+  M7              972488          2099            0.22%             0 /  0 /  0
+  Total          8636113       1967096           22.78%             0 /  0 /  0
+
+The flow now keeps the 15% reduction for global routing and drops
+``pre_global_route.tcl``.
+
+Not run
+=======
+
+Detailed routing, fill, extraction, GDS, and every check after them.

@@ -18,10 +18,11 @@ cedes 9.3 um to the binning unit).
 The RTL is frozen at commit `29698e1`. The slice is routed to GDS on the outline
 recomputed at RTL freeze, and its full sign-off run is OPEN: every check passes
 except the static IR drop, which is listed in `signoff/pending`. The top is placed
-on the matching die and has its clock tree and global route; its detailed route was still running when this pass was recorded, so the top has
+on the matching die and has its clock tree and global route; its detailed route
+is the next run, so the top has
 no GDS, no sign-off run and no routed flat timing yet. Nothing is
 signed off. Figures come from runs on the RTL, constraints and flow of commit
-`83628a1`, each named in the table; the run records in `runs/` give their
+`f5da1ad`, each named in the table; the run records in `runs/` give their
 report lines.
 
 | Target | Limit | Measured | Run |
@@ -45,9 +46,10 @@ report lines.
 | Top's own cells (plan 34,000) | 1.5 x 32,000 | 38,466 synthesized, 44,647 placed | top-route-base |
 | Top placement, slow / fast, ideal clocks | 0 ps | setup -8.2 ps / hold +8.8 ps | top-route-base |
 | Top setup after the tree | 0 ps | not repaired: -149 ps on the gather's lane registers at the start of a stopped repair | top-route-base |
-| Top hold after the tree | 0 ps | -121 ps after 682 buffers (AXI inputs, slice scan outputs into lockup latches) | top-route-base |
-| Top global route | no overflow | 0 with a 5% routing reduction | top-route-base |
-| Top detailed route, GDS, sign-off | clean, SIGNOFF PASS | not finished in this pass | top-route-base |
+| Top hold after the tree | 0 ps | -76.9 ps after 2,349 hold cells, 2,227 of them delay cells (parser bitmap from the read data) | top-grt-hb |
+| Top global route | no overflow | 0 at the placement's 15% reduction | top-grt-hb |
+| Top detailed route, GDS, sign-off | clean, SIGNOFF PASS | not run on the tree of top-grt-hb; on the BUFx2 tree at a 5% reduction it stalled at 6,249 violations | top-final-base |
+| Top crossings | every crossing listed | 7 of 7 on the placed top (`--only crossings`, not a sign-off run) | top-final-base |
 | Flat timing, placement parasitics | 0 ps | func setup -219.4 ps (slow), hold -104.6 ps (fast) | top-route-base (`scripts/flat_timing.py --source placed`) |
 | Slice clock against the top's registers | within 46.9 ps | slow -73.9 ps on `u_slice0` (fails), fast 40.7 ps | `make level-checks` on the top's tree |
 | Pin comparison between revisions | no difference on kept edges | clean at placement | top-place-strip |
@@ -64,23 +66,32 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
 
 ## Open items
 
-- Top: detailed routing had not finished (38,681 violations after the first
-  pass and 5,790 after the fifth, run top-route-base), so the top has no GDS, no run of
+- Top: no routed database yet. On the tree of run top-route-base and again
+  with 20 um clusters (run top-final-base), hold repair with `BUFx2` alone put
+  4,498 buffers in, 2,133 of them west of x = 24 um on the read data into the
+  parser's bitmap, where cells fill 83% of x = 16 to 20 um. Global routing then
+  converged only with a 5% reduction, and detailed routing stalled at 6,249
+  violations after eight passes and was stopped. With the delay cells freed
+  for hold repair (run top-grt-hb), 2,349 cells, 657 of them west of x = 24 um,
+  and global routing converges at the placement's 15% with no overflow; the
+  detailed route of that tree is the next run. So the top has no GDS, no run of
   `signoff run signoff/sdg_top.toml`, no routed flat timing and no scan flush on
-  a routed netlist. Its `[[crossing]]` entries wait for that run's drafts.
+  a routed netlist. Its `[[crossing]]` entries pass the crossings check on the
+  placed top.
 - Top setup: the gather's lane registers at the spine centre miss by up to
   149 ps after the tree, and repair does not converge there; flat timing
   adds -219 ps from `axi_rvalid` into the parser's bitmap clock-gate enable,
   which comes straight from the input while the gate's clock leads its tree.
   Both call for RTL changes, and the RTL is frozen.
-- Top hold: -121 ps after repair, behind west leaves of the register tree
-  whose last buffer takes 130 to 140 ps at the fast corner, each driving a
-  handful of registers up to 140 um apart. The tree builder
-  also leaves the clock gates on the slices' side of the tree; a delay chain
-  ahead of each leading gate (`flow/sdg_top/gate_balance.tcl`) takes up most
-  of that lead. A trial tree with 20 um clusters (run top-cts-d20) ended hold repair at
-  -52.7 ps with 96 buffers instead of 682, and the flow now uses it; it has
-  not been routed.
+- Top hold: -76.9 ps after repair with the delay cells (run top-grt-hb;
+  -52.7 ps with `BUFx2` alone, run top-cts-d20), on the parser's bitmap
+  registers from the read data and on slice scan outputs into lockup latches.
+  The repair stops (RSZ-0064); the rest is left to an ECO on the routed
+  database. The tree builder leaves the clock gates on the slices' side of the
+  tree; a delay chain ahead of each leading gate (`flow/sdg_top/gate_balance.tcl`)
+  takes up most of that lead.
+- The repair log's "Inserted N hold buffers" counts its last pass only; the
+  figures of 682 and 96 hold buffers in earlier records were read from it.
 - Clock across the levels: at the slow corner `u_slice0` runs 73.9 ps ahead of
   the top's register mean, against 46.9 ps (placement parasitics).
 - Slice static IR drop: 1.01% (VDD) and 0.97% (VSS) against 0.5% at the SRAM
