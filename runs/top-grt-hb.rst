@@ -52,6 +52,35 @@ top-cts-d20 overflowed by 307 in 126 cells after 20::
 The flow now keeps the 15% reduction for global routing and drops
 ``pre_global_route.tcl``.
 
+Timing at global route
+======================
+
+The flow's global-route report (both corners loaded, global-route
+parasitics; not sign-off figures) reads setup WNS -217.3 ps, TNS -100.8 ns,
+and worst hold -69.6 ps at the slow corner. The worst setup path runs through
+a delay cell that hold repair put on a read-data net shared by five loads::
+
+  Startpoint: axi_rdata[318] (input port clocked by clk_core)
+  Endpoint: u_capture.beat_data[238]$_DFF_P_
+     5   15.15  350.78  244.13 1519.24 ^ hold23771/Y (HB4xp67_ASAP7_75t_R)
+                               -217.27   slack (VIOLATED)
+
+The worst hold path is a read-data bit that reaches the parser's bitmap
+register 49 ps after the port, with no hold cell, behind the bitmap gate's
+delay chain::
+
+  Startpoint: axi_rdata[89] (input port clocked by clk_core)
+  Endpoint: u_parser.u_finder.bitmap[89]$_DFF_P_
+                                -69.58   slack (VIOLATED)
+
+Each read-data bit feeds both the capture's beat register, which needs its
+setup margin, and the bitmap through a short path, which needs hold delay. A
+delay cell ahead of the fork serves the second and breaks the first; the
+delay belongs on the bitmap's branch alone, or the two registers' clocks
+closer together. This is the next thing to settle, at the clock tree, before
+detailed routing; a ``HB4xp67`` driving several loads also needs a slew
+limit.
+
 Not run
 =======
 

@@ -48,6 +48,7 @@ report lines.
 | Top setup after the tree | 0 ps | not repaired: -149 ps on the gather's lane registers at the start of a stopped repair | top-route-base |
 | Top hold after the tree | 0 ps | -76.9 ps after 2,349 hold cells, 2,227 of them delay cells (parser bitmap from the read data) | top-grt-hb |
 | Top global route | no overflow | 0 at the placement's 15% reduction | top-grt-hb |
+| Top setup / hold at global route (flow's report, not sign-off) | 0 ps | -217.3 ps through a delay cell on a shared read-data net / -69.6 ps (slow) on the parser's bitmap | top-grt-hb |
 | Top detailed route, GDS, sign-off | clean, SIGNOFF PASS | not run on the tree of top-grt-hb; on the BUFx2 tree at a 5% reduction it stalled at 6,249 violations | top-final-base |
 | Top crossings | every crossing listed | 7 of 7 on the placed top (`--only crossings`, not a sign-off run) | top-final-base |
 | Flat timing, placement parasitics | 0 ps | func setup -219.4 ps (slow), hold -104.6 ps (fast) | top-route-base (`scripts/flat_timing.py --source placed`) |
@@ -86,8 +87,11 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
 - Top hold: -76.9 ps after repair with the delay cells (run top-grt-hb;
   -52.7 ps with `BUFx2` alone, run top-cts-d20), on the parser's bitmap
   registers from the read data and on slice scan outputs into lockup latches.
-  The repair stops (RSZ-0064); the rest is left to an ECO on the routed
-  database. The tree builder leaves the clock gates on the slices' side of the
+  The repair stops (RSZ-0064). Each read-data bit feeds both the capture's
+  beat register (setup-critical) and the bitmap (hold-critical); a delay cell
+  ahead of that fork took setup at global route to -217.3 ps. The delay
+  belongs on the bitmap's branch alone, or the two clocks closer together,
+  which is to be settled at the clock tree before the detailed route. The tree builder leaves the clock gates on the slices' side of the
   tree; a delay chain ahead of each leading gate (`flow/sdg_top/gate_balance.tcl`)
   takes up most of that lead.
 - The repair log's "Inserted N hold buffers" counts its last pass only; the
