@@ -52,6 +52,12 @@ top-cts-d20 overflowed by 307 in 126 cells after 20::
 The flow now keeps the 15% reduction for global routing and drops
 ``pre_global_route.tcl``.
 
+.. figure:: images/sdg_top_base_grt_west.png
+
+   The spine's west end after global routing, from the die's west edge to the
+   second slice column (``make top-image TOP_IMAGE_STAGE=5_1_grt``, cropped
+   and scaled): the top's cells crowd the west 130 um of the spine.
+
 Timing at global route
 ======================
 
