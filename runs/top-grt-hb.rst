@@ -87,6 +87,18 @@ closer together. This is the next thing to settle, at the clock tree, before
 detailed routing; a ``HB4xp67`` driving several loads also needs a slew
 limit.
 
+Scan flush
+==========
+
+``make scan-flush-top REVISION=base`` on this run's clock-tree database,
+with the routed slice's netlist in each of the eight copies: 53,794 scan
+flops, none without scan, 17 chains (16 of 3,356 or 3,357 flops, one of 94),
+every chain PASS::
+
+  PASS  chain 16               94 flops, not inverting, 6810 bits compared
+  PASS  flops on chains        chain lengths add up to 53794, netlist has 53794 scan flops
+  scan_flush: PASS
+
 Not run
 =======
 

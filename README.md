@@ -40,6 +40,7 @@ report lines.
 | Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 29,274 routed | slice-route-freeze |
 | Slice utilization | 45.6% base, 48% after the strip | 45.4% routed base, 45.0% placed strip | slice-route-freeze, strip-place-freeze |
 | Slice scan flush | every chain | 4 chains of 1,354 and 1,355, pass on the routed slice | `make scan-flush` |
+| Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the clock-tree netlist of top-grt-hb with the routed slice | `make scan-flush-top` |
 | SLVT share | at most 25% | slice 13.6%, top 6.4% | `make level-checks` |
 | Channels, pin sides, macro orientation | 10 um, spine edge, MX south row, FN/N pairs | pass | `make level-checks` |
 | Four-state simulation after reset | no unknown control output | fails on `sb_token_err` (open) | `make four-state` |
@@ -77,7 +78,7 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
   and global routing converges at the placement's 15% with no overflow; the
   detailed route of that tree is the next run. So the top has no GDS, no run of
   `signoff run signoff/sdg_top.toml`, no routed flat timing and no scan flush on
-  a routed netlist. Its `[[crossing]]` entries pass the crossings check on the
+  a routed netlist (the flush passes on the clock-tree netlist). Its `[[crossing]]` entries pass the crossings check on the
   placed top.
 - Top setup: the gather's lane registers at the spine centre miss by up to
   149 ps after the tree, and repair does not converge there; flat timing
