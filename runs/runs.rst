@@ -8,6 +8,9 @@ slice and the fast corner for the top on a placed database with ideal clocks,
 and the worst of both corners after the clock tree. Placed rows read the
 placed database, routed rows the sign-off command's extraction. Overflow is the
 placer's estimate for a placed slice and global routing otherwise.
+A DRC figure followed by (n) counts the detailed router's violations after
+its pass n, and "left" those at a stopped route. The top's rows before
+routing read the flow's own reports.
 Each run has a record of the same name in this folder.
 
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
@@ -25,5 +28,5 @@ strip-place-freeze  sdg_slice  strip     placement   +43.6     0         +40.5  
 top-route-base      sdg_top    base      detail rt.  not read  not read  -121       0                       not run     7,302 placed
 top-cts-d20         sdg_top    base      clock tree  not read  not read  -52.7      not run                 not run     7,302 placed
 top-final-base      sdg_top    base      detail rt.  not read  not read  -52.7      0 (5% reduction)        6,249 left  7,302 placed
-top-grt-hb          sdg_top    base      global rt.  not read  not read  -76.9      0                       not run     7,302 placed
+top-grt-hb          sdg_top    base      global rt.  -217.3    -100,798  -76.9      0                       27,504 (1)  7,302 placed
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

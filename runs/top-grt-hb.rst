@@ -99,7 +99,28 @@ every chain PASS::
   PASS  flops on chains        chain lengths add up to 53794, netlist has 53794 scan flops
   scan_flush: PASS
 
+First pass of detailed routing
+==============================
+
+The flow's target ``do-5_2_route`` was started on this global route at 8
+threads, beside the CI run, to compare its first pass with run
+top-final-base's; it was stopped after that pass at the session's end::
+
+  [INFO DRT-0199]   Number of violations = 27504.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    314      0    259      0     51      0      7      0
+  EOL                  0   2037      0    271      0    192      0     12      0      7      0      1
+  Metal Spacing      248    683      0   1012      0    774      0     92      0     15      0      3
+  Recheck             11   2374      0   1786      0    925      0    209      0     43      0      1
+  Short                0   2764    105    749     11    768     37    106     19    218      2      0
+  eolKeepOut           0   9516      0    872      0    917      0     66      0     24      0      3
+
+27,504 violations after the first pass (51 minutes at 8 threads) against
+38,390 in run top-final-base (28 minutes at 14). Whether the later passes
+converge is not known.
+
 Not run
 =======
 
-Detailed routing, fill, extraction, GDS, and every check after them.
+Detailed routing past its first pass, fill, extraction, GDS, and every check
+after them.

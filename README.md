@@ -50,7 +50,7 @@ report lines.
 | Top hold after the tree | 0 ps | -76.9 ps after 2,349 hold cells, 2,227 of them delay cells (parser bitmap from the read data) | top-grt-hb |
 | Top global route | no overflow | 0 at the placement's 15% reduction | top-grt-hb |
 | Top setup / hold at global route (flow's report, not sign-off) | 0 ps | -217.3 ps through a delay cell on a shared read-data net / -69.6 ps (slow) on the parser's bitmap | top-grt-hb |
-| Top detailed route, GDS, sign-off | clean, SIGNOFF PASS | not run on the tree of top-grt-hb; on the BUFx2 tree at a 5% reduction it stalled at 6,249 violations | top-final-base |
+| Top detailed route, GDS, sign-off | clean, SIGNOFF PASS | on the BUFx2 tree at a 5% reduction it stalled at 6,249 violations (top-final-base); on the tree of top-grt-hb 27,504 after the first pass against 38,390, then stopped | top-final-base, top-grt-hb |
 | Top crossings | every crossing listed | 7 of 7 on the placed top (`--only crossings`, not a sign-off run) | top-final-base |
 | Flat timing, placement parasitics | 0 ps | func setup -219.4 ps (slow), hold -104.6 ps (fast) | top-route-base (`scripts/flat_timing.py --source placed`) |
 | Slice clock against the top's registers | within 46.9 ps | slow -73.9 ps on `u_slice0` (fails), fast 40.7 ps | `make level-checks` on the top's tree |
