@@ -40,6 +40,24 @@ export SKIP_INCREMENTAL_REPAIR    = 1
 # (run top-grt-hb).
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
+# The repair's one delay cell ahead of a forked read-data bit drove five
+# loads at a 351 ps slew and took the capture's beat register to -217 ps at
+# global route (run top-grt-hb). With TOP_PORT_HOLD = 1, each load of a
+# forked input port that fails hold first gets delay cells of its own, up to
+# its own setup slack less the margin, which leaves room for the routed wires
+# (port_hold.tcl). At global route that gave -188.7 ps and -34.2 ps for
+# -217.3 ps and -76.9 ps, with 2,626 hold cells west of x = 24 um against 657
+# (run top-port-hold). It is off here: the routed layout of record (run
+# top-route-hb) was made without it, and its own detailed route was not
+# finished.
+TOP_PORT_HOLD                ?= 0
+ifeq ($(TOP_PORT_HOLD),1)
+export POST_CTS_TCL           = flow/sdg_top/post_cts.tcl
+export PORT_HOLD_TCL          = flow/sdg_top/port_hold.tcl
+export PORT_HOLD_CELLS        = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PORT_HOLD_SETUP_MARGIN = 20           # ps
+endif
+
 # ============================================================================
 # Routing and antennas
 # ============================================================================

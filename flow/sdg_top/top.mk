@@ -10,6 +10,8 @@ TOP_THREADS         ?= 4
 # Detailed routing is most of the top's run and scales with threads: the
 # route and final stages take their own count
 TOP_ROUTE_THREADS   ?= $(TOP_THREADS)
+# Hold delay at each load of a forked input port (route.mk)
+TOP_PORT_HOLD       ?= 0
 PYTHON              ?= python3
 OPENROAD            ?= openroad
 STAGE                = $(PYTHON) scripts/stage.py
@@ -47,7 +49,8 @@ TOP_SCRIPTS          = flow/sdg_top/floorplan.py flow/sdg_top/fastroute.tcl flow
                        flow/common/scan.tcl $(TOP_SDC)
 TOP_PLACE_SCRIPTS    = flow/sdg_top/scan_stitch.tcl flow/sdg_top/post_place.tcl flow/sdg_top/placed_checks.tcl
 TOP_ROUTE_CONFIG     = flow/sdg_top/route.mk
-TOP_CTS_IN           = $(TOP_ROUTE_CONFIG) flow/common/post_cts.tcl flow/sdg_top/gate_balance.tcl constraints/top_flow_exceptions.sdc $(TOP_SDC) $(call TOP_SLICE_VIEWS,$(REVISION),views)
+TOP_CTS_IN           = $(TOP_ROUTE_CONFIG) flow/common/post_cts.tcl flow/sdg_top/post_cts.tcl flow/sdg_top/port_hold.tcl \
+                       flow/sdg_top/gate_balance.tcl constraints/top_flow_exceptions.sdc $(TOP_SDC) $(call TOP_SLICE_VIEWS,$(REVISION),views)
 TOP_VIEWS_PLACED    ?= build/sdg_slice/$(REVISION)/views_placed
 TOP_SYNTH_VIEWS     ?= build/sdg_slice/base/views_placed
 TOP_FINAL_IN         = $(TOP_ROUTE_CONFIG) flow/sdg_top/pre_final_report.tcl $(TOP_SLICE_GDS)
@@ -96,7 +99,7 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(STAGE) top-cts-$(REVISION) --in $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_CTS_IN) \
-	  --out $(TOP_RESULTS)/4_cts.odb -- $(TOP_ORFS_REVISION) do-cts
+	  --out $(TOP_RESULTS)/4_cts.odb -- $(TOP_ORFS_REVISION) TOP_PORT_HOLD=$(TOP_PORT_HOLD) do-cts
 
 top-route: top-cts
 	$(STAGE) top-route-$(REVISION) --in $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \

@@ -1,0 +1,109 @@
+# ============================================================================
+# port_hold.tcl : hold delay at each load of a forked input port
+# ============================================================================
+
+# An input's minimum delay counts from one register's early clock arrival
+# (the port budgets in constraints/sdg_top.sdc), so most paths from a port
+# to a register need hold delay. Hold repair puts one delay cell on the
+# input buffer's output, ahead of every load that fails hold, and judges
+# setup by the load with the most setup slack. On a read-data bit that feeds
+# both the parser's bitmap register and the capture's beat logic, one
+# HB4xp67 drove five loads at a 351 ps slew and took the beat register to
+# -217 ps at global route (run top-grt-hb).
+#
+# Here each load of a forked port that fails hold gets delay cells of its
+# own, placed by the load and sized up only while the load's own setup slack
+# stays above the margin. Hold repair then does the rest.
+
+proc port_hold_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc port_hold_slacks {pin} {
+  return [list [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+
+# The net that an input port's loads hang on: the port's own net, or the
+# output of the input buffer when that is the port's only load
+proc port_hold_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [$output getNet] }
+      }
+    }
+  }
+  return $net
+}
+
+# Delay cells ahead of one load: the smallest cell that meets the hold margin,
+# the next size only while setup keeps its margin, and a second cell in series
+# when the largest is not enough. Returns the number of cells kept.
+proc port_hold_load {iterm cells hold_margin setup_margin} {
+  set kept 0
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set pin [port_hold_pin $iterm]
+    lassign [port_hold_slacks $pin] hold setup
+    if {$hold >= $hold_margin || $setup < $setup_margin} { break }
+    set cell [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
+      -buffer_name port_hold -net_name port_hold_net]
+    set size 0
+    while {1} {
+      lassign [port_hold_slacks $pin] hold_now setup_now
+      if {$setup_now < $setup_margin} {
+        # Too slow for setup: one size back, or no cell at all
+        if {$size == 0} {
+          remove_buffers $cell
+          return $kept
+        }
+        incr size -1
+        replace_cell $cell [lindex $cells $size]
+        incr kept
+        return $kept
+      }
+      if {$hold_now >= $hold_margin || $size == [llength $cells] - 1} { break }
+      incr size
+      replace_cell $cell [lindex $cells $size]
+    }
+    incr kept
+  }
+  return $kept
+}
+
+proc port_hold {hold_margin setup_margin cells} {
+  set block [ord::get_db_block]
+  set forks 0
+  set loads 0
+  set total 0
+  set setup_bound 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getSigType] in {CLOCK POWER GROUND}} continue
+    set net [port_hold_net $bterm]
+    if {$net eq "" || [$net getSigType] eq "CLOCK"} continue
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend iterms $iterm }
+    }
+    if {[llength $iterms] < 2} continue
+    set failing {}
+    foreach iterm $iterms {
+      lassign [port_hold_slacks [port_hold_pin $iterm]] hold setup
+      if {$hold < $hold_margin} { lappend failing $iterm }
+    }
+    if {![llength $failing]} continue
+    incr forks
+    foreach iterm $failing {
+      incr loads
+      set added [port_hold_load $iterm $cells $hold_margin $setup_margin]
+      if {!$added} { incr setup_bound }
+      incr total $added
+    }
+  }
+  puts "port_hold: $forks forked ports, $loads loads failing hold, $total delay cells,\
+    $setup_bound loads left to hold repair for want of setup slack"
+}
