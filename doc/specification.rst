@@ -1110,7 +1110,18 @@ routing converge, but detailed routing then stalled at 6,249 violations (run
 top-final-base). Hold repair at the top may therefore use the delay cells
 ``HB1xp67`` to ``HB4xp67``, which the platform's list otherwise bars: it then
 places 2,349 cells, 657 of them west of x = 24 µm, and global routing
-converges at the placement's 15% with no overflow (run top-grt-hb).
+converges at the placement's 15% with no overflow (run top-grt-hb). Detailed
+routing of that tree converged to no violations in six passes (run
+top-route-hb).
+
+The repair puts one delay cell on an input buffer's output ahead of every
+load that fails hold, and it judges setup by the load with the most setup
+slack. Each read-data bit feeds both the parser's bitmap register, which
+needs hold delay, and the capture's beat logic, which needs its setup
+margin, so one such cell took the beat register to -269 ps at sign-off (run
+top-route-hb). With ``TOP_PORT_HOLD = 1`` each load of a forked input port
+first gets delay cells of its own, sized to that load's setup slack (run
+top-port-hold, not yet the layout of record).
 
 Strip revision
 --------------

@@ -54,7 +54,8 @@ def flow_files(module, revision, corner):
 
 def signoff_files(module, revision, corner):
     folder = ROOT / "build" / "signoff" / f"{module}-{revision}"
-    return folder / "layout" / "final.v", folder / "parasitics" / f"{corner}.spef"
+    # The sign-off command names its extractions by corner: SS.spef, FF.spef
+    return folder / "layout" / "final.v", folder / "parasitics" / f"{CORNERS[corner]}.spef"
 
 
 def placed_files(module, revision, corner, work):

@@ -63,10 +63,10 @@ gds  = "build/sdg_slice/$revision/results/asap7/sdg_slice/$revision/6_final.gds"
 # ============================================================================
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis; the slices' scan inputs are fed by the top's chains and lockup latches, and a slice with scan_en at 0 does not read them"
 
 # ============================================================================
 # Structure
@@ -76,6 +76,26 @@ reason = "scan flops are swapped in and stitched after synthesis"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock or enters a slice"
+
+# The read address's fixed fields (interface, Top-level ports and AXI read
+# master: ARID 0, 64-byte INCR beats, cache 0011, protection 000, 64-byte
+# aligned addresses, at most 64 beats a burst)
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arid[0]", "axi_arid[1]", "axi_arid[2]", "axi_arid[3]",
+          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "axi_arlen[6]", "axi_arlen[7]",
+          "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]",
+          "axi_arburst[0]", "axi_arburst[1]",
+          "axi_arcache[0]", "axi_arcache[1]", "axi_arcache[2]", "axi_arcache[3]",
+          "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]"]
+reason = "fixed AXI read-address fields: ARID 0, 64-byte aligned INCR bursts of at most 64 beats, cache 0011, protection 000 (interface, AXI read master)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rid[0]", "axi_rid[1]", "axi_rid[2]", "axi_rid[3]",
+          "tile_desc[34]", "tile_desc[35]", "tile_desc[36]", "tile_desc[37]", "tile_desc[38]", "tile_desc[39]", "tile_desc[40]", "tile_desc[41]", "tile_desc[42]", "tile_desc[43]", "tile_desc[44]", "tile_desc[45]", "tile_desc[46]", "tile_desc[47]"]
+reason = "the read ID is ignored and tile descriptor bits 47:34 are reserved (interface, Top-level ports and Tile descriptor)"
 
 # ============================================================================
 # Clock-domain crossings (from the check's drafts on the placed top of run
