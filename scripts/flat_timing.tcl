@@ -64,12 +64,15 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
 }
 
 # A driver without a net or load (spare ties, the tree's dummy loads) has
-# no wire to extract, so only drivers with a load count. Past a thousand
-# (a SPEF left out) every listed driver counts, since the test takes minutes.
+# no wire to extract, so only drivers with a load count. The routed top has
+# 2,775 such drivers, 2,708 of them the trees' dummy loads (clkload*) in the
+# top and the slices (run top-route-hb); the slices' SPEF left out leaves
+# every driver inside the eight slices (29,274 cells each) unannotated. Past
+# 10,000 every listed driver counts, since the test takes minutes.
 set unannotated 0
 set dangling 0
 set names [lrange [split $annotation "\n"] 1 end]
-if {$listed > 1000} {
+if {$listed > 10000} {
   set unannotated $listed
   set names {}
 }
