@@ -18,3 +18,23 @@ sdg_slice-base,setup_slack_ns,0.004671
 sdg_slice-base,synth_cells,26497
 sdg_slice-base,timed_endpoints,23356
 sdg_slice-base,wire_length_um,217851
+sdg_top-base,bench_latency_cycles,12
+sdg_top-base,bench_one_slice_port_cycles_per_draw,33.38
+sdg_top-base,bench_one_slice_replay_cycles,32.38
+sdg_top-base,bench_port_cycles_per_draw,33.09
+sdg_top-base,bench_power_window_end_ns,2421.9
+sdg_top-base,bench_power_window_start_ns,354.6
+sdg_top-base,bench_replay_cycles,32
+sdg_top-base,cell_area_um2,8115.85
+sdg_top-base,core_area_um2,162513
+sdg_top-base,die_area_um2,163644
+sdg_top-base,excepted_endpoints,440
+sdg_top-base,exceptions,12
+sdg_top-base,hold_slack_ns,-0.034293
+sdg_top-base,max_delays_ns,0.938
+sdg_top-base,period_ns,0.938
+sdg_top-base,power_mw,597.858
+sdg_top-base,setup_slack_ns,-0.269432
+sdg_top-base,synth_cells,38578
+sdg_top-base,timed_endpoints,51096
+sdg_top-base,wire_length_um,1.13271e+06

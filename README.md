@@ -13,17 +13,24 @@ cedes 9.3 um to the binning unit).
 
 ![State slice, base revision, routed: eight SRAMs on the north edge, pins on the spine edge (south)](runs/images/sdg_slice_base_routed.png)
 
+![Top, base revision, routed (run top-route-hb): eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_routed.png)
+
 ## Status
 
 The RTL is frozen at commit `29698e1`. The slice is routed to GDS on the outline
 recomputed at RTL freeze, and its full sign-off run is OPEN: every check passes
-except the static IR drop, which is listed in `signoff/pending`. The top is placed
-on the matching die and has its clock tree and global route; its detailed route
-is the next run, so the top has
-no GDS, no sign-off run and no routed flat timing yet. Nothing is
-signed off. Figures come from runs on the RTL, constraints and flow of commit
-`f5da1ad`, each named in the table; the run records in `runs/` give their
-report lines.
+except the static IR drop, which is listed in `signoff/pending`. The top is routed
+to GDS (run top-route-hb) and its full sign-off run in both modes, the first, ended
+in SIGNOFF FAIL: timing (setup, hold, slew, port clock spread) and the static IR
+drop miss, and three checks that failed on the configuration (structure, equiv,
+rtl) pass after it was completed (`--only`, not a full run). Those misses are
+listed in `signoff/pending`, as are routed flat timing (setup and hold miss in the
+top's logic) and the slow-corner clock across the levels. The top's scan chains
+flush through the routed netlists. Nothing is signed off. Figures come from runs
+on the RTL, constraints and flow of commit `3165a31` (the top's sign-off
+configuration of `259b026` for the three checks rerun, the flat timing script of
+`efee4fe`), each named in the table; the run records in `runs/` give their report
+lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,20 +47,24 @@ report lines.
 | Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 29,274 routed | slice-route-freeze |
 | Slice utilization | 45.6% base, 48% after the strip | 45.4% routed base, 45.0% placed strip | slice-route-freeze, strip-place-freeze |
 | Slice scan flush | every chain | 4 chains of 1,354 and 1,355, pass on the routed slice | `make scan-flush` |
-| Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the clock-tree netlist of top-grt-hb with the routed slice | `make scan-flush-top` |
-| SLVT share | at most 25% | slice 13.6%, top 6.4% | `make level-checks` |
+| SLVT share | at most 25% | slice 13.6%, top 6.8% (routed) | `make level-checks` |
 | Channels, pin sides, macro orientation | 10 um, spine edge, MX south row, FN/N pairs | pass | `make level-checks` |
 | Four-state simulation after reset | no unknown control output | fails on `sb_token_err` (open) | `make four-state` |
 | Top's own cells (plan 34,000) | 1.5 x 32,000 | 38,466 synthesized, 44,647 placed | top-route-base |
 | Top placement, slow / fast, ideal clocks | 0 ps | setup -8.2 ps / hold +8.8 ps | top-route-base |
-| Top setup after the tree | 0 ps | not repaired: -149 ps on the gather's lane registers at the start of a stopped repair | top-route-base |
-| Top hold after the tree | 0 ps | -76.9 ps after 2,349 hold cells, 2,227 of them delay cells (parser bitmap from the read data) | top-grt-hb |
-| Top global route | no overflow | 0 at the placement's 15% reduction | top-grt-hb |
-| Top setup / hold at global route (flow's report, not sign-off) | 0 ps | -217.3 ps through a delay cell on a shared read-data net / -69.6 ps (slow) on the parser's bitmap | top-grt-hb |
-| Top detailed route, GDS, sign-off | clean, SIGNOFF PASS | on the BUFx2 tree at a 5% reduction it stalled at 6,249 violations (top-final-base); on the tree of top-grt-hb 27,504 after the first pass against 38,390, then stopped | top-final-base, top-grt-hb |
-| Top crossings | every crossing listed | 7 of 7 on the placed top (`--only crossings`, not a sign-off run) | top-final-base |
-| Flat timing, placement parasitics | 0 ps | func setup -219.4 ps (slow), hold -104.6 ps (fast) | top-route-base (`scripts/flat_timing.py --source placed`) |
-| Slice clock against the top's registers | within 46.9 ps | slow -73.9 ps on `u_slice0` (fails), fast 40.7 ps | `make level-checks` on the top's tree |
+| Top sign-off checks | SIGNOFF PASS | FAIL in the first full run; structure, equiv and rtl pass after the configuration was completed; slack, electrical, clocks and ir open (pending); drc passes on 328 sampled windows of 1,638; levels open on the slice's OPEN run | top-route-hb |
+| Top setup / hold, func, sign-off extraction | 0 ps | SS -269.4 ps (1,137 endpoints) / SS -34.3 ps, FF -27.5 ps (28 and 33 endpoints, the parser's bitmap) | top-route-hb (sign-off `slack`) |
+| Top slew | 320 ps | 260 pins over at SS, 491 ps worst (scan enables of the capture's beat registers, a slot gate's enable) | top-route-hb (sign-off `electrical`) |
+| Top port registers' clock spread | 46.9 ps | 92.6 ps at SS, led by the scan lockup latches | top-route-hb (sign-off `clocks`) |
+| Top static IR drop | 2.5% | 2.75% VDD, 2.51% VSS, inside slices | top-route-hb (sign-off `ir`) |
+| Top power | stated | 597.9 mW (the eight slices at 71.13 mW each from their own run) | top-route-hb (sign-off `power`) |
+| Top detailed route | no violations | 0 after six passes (27,504 after the first) | top-route-hb |
+| Top global route | no overflow | 0 at the placement's 15% reduction | top-grt-hb, top-port-hold |
+| Top with per-load port hold delay, global route (flow's report) | 0 ps | setup -188.7 ps, TNS -54.7 ns (against -217.3 ps, -100.8 ns), hold -30.5 ps (against -69.6 ps) | top-port-hold |
+| Top crossings | every crossing listed | 7 of 7 | top-route-hb (sign-off `crossings`) |
+| Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the routed netlists | top-route-hb (`make scan-flush-top`) |
+| Flat timing, routed (sign-off extraction) | 0 ps | func setup -272.8 ps (slow, 1,188 endpoints), hold -25.8 ps (slow) and -17.6 ps (fast, 114 endpoints); shift meets setup, hold -3.1 ps (fast, 1 endpoint) | top-route-hb (`scripts/flat_timing.py --source signoff`) |
+| Slice clock against the top's registers | within 46.9 ps | slow -68.1 ps on `u_slice6` (fails), fast +34.5 ps | top-route-hb (`make level-checks`) |
 | Pin comparison between revisions | no difference on kept edges | clean at placement | top-place-strip |
 
 ## RTL freeze
@@ -68,42 +79,41 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
 
 ## Open items
 
-- Top: no routed database yet. On the tree of run top-route-base and again
-  with 20 um clusters (run top-final-base), hold repair with `BUFx2` alone put
-  4,498 buffers in, 2,133 of them west of x = 24 um on the read data into the
-  parser's bitmap, where cells fill 83% of x = 16 to 20 um. Global routing then
-  converged only with a 5% reduction, and detailed routing stalled at 6,249
-  violations after eight passes and was stopped. With the delay cells freed
-  for hold repair (run top-grt-hb), 2,349 cells, 657 of them west of x = 24 um,
-  and global routing converges at the placement's 15% with no overflow; the
-  detailed route of that tree is the next run. So the top has no GDS, no run of
-  `signoff run signoff/sdg_top.toml`, no routed flat timing and no scan flush on
-  a routed netlist (the flush passes on the clock-tree netlist). Its `[[crossing]]` entries pass the crossings check on the
-  placed top.
-- Top setup: the gather's lane registers at the spine centre miss by up to
-  149 ps after the tree, and repair does not converge there; flat timing
-  adds -219 ps from `axi_rvalid` into the parser's bitmap clock-gate enable,
-  which comes straight from the input while the gate's clock leads its tree.
-  Both call for RTL changes, and the RTL is frozen.
-- Top hold: -76.9 ps after repair with the delay cells (run top-grt-hb;
-  -52.7 ps with `BUFx2` alone, run top-cts-d20), on the parser's bitmap
-  registers from the read data and on slice scan outputs into lockup latches.
-  The repair stops (RSZ-0064). Each read-data bit feeds both the capture's
-  beat register (setup-critical) and the bitmap (hold-critical); a delay cell
-  ahead of that fork took setup at global route to -217.3 ps. The delay
-  belongs on the bitmap's branch alone, or the two clocks closer together,
-  which is to be settled at the clock tree before the detailed route. The tree builder leaves the clock gates on the slices' side of the
-  tree; a delay chain ahead of each leading gate (`flow/sdg_top/gate_balance.tcl`)
-  takes up most of that lead.
+- Top sign-off (run top-route-hb, the first full run, SIGNOFF FAIL): setup
+  -269.4 ps at the slow corner on 1,137 endpoints, led by one `HB4xp67` that
+  hold repair put ahead of a read-data bit feeding both the capture's beat
+  logic and the parser's bitmap; hold -34.3 ps on 28 bitmap registers; 260
+  pins over the 320 ps slew limit (scan enables of the capture's beat
+  registers, a slot gate's enable), since after scan stitching only hold was
+  repaired; the port registers' clock spread 92.6 ps against 46.9 ps, led by
+  the scan lockup latches on the root clock; static IR drop 2.75% against
+  2.5% inside the slices. DRC passes on the 328 windows that the check sampled of the die's 1,638. Each miss is a row in `signoff/pending`. The
+  hold ECO on the routed database, as a scripted stage, was not written.
+- Top hold at the ports: every input's minimum delay counts from one
+  register's early clock arrival, so with the top's 750 ps tree and the 5%
+  derates most port-to-register paths need hold delay. The flow's repair puts
+  one delay cell ahead of all failing loads of a net and judges setup by the
+  best of them. With `TOP_PORT_HOLD = 1` each load of a forked port gets its
+  own cells first (`flow/sdg_top/port_hold.tcl`): run top-port-hold routed
+  clean in eight passes and its final report reads -214.7 ps and -57.1 ns
+  against -238.0 ps and -102.3 ns, but it has no sign-off run yet and is not
+  the layout of record.
+- Top setup, the design's own: the gather's lane registers at the spine
+  centre and `axi_rvalid` into the parser's bitmap clock-gate enable (the
+  typical corner's worst path at sign-off), which comes straight from the
+  input while the gate's clock leads its tree. Both call for RTL changes, and
+  the RTL is frozen.
 - The repair log's "Inserted N hold buffers" counts its last pass only; the
   figures of 682 and 96 hold buffers in earlier records were read from it.
-- Clock across the levels: at the slow corner `u_slice0` runs 73.9 ps ahead of
-  the top's register mean, against 46.9 ps (placement parasitics).
+- Clock across the levels: on the routed top at the slow corner `u_slice6`
+  runs 68.1 ps ahead of the top's register mean, against 46.9 ps (run
+  top-route-hb, `make level-checks`); the fast corner passes at 34.5 ps.
 - Slice static IR drop: 1.01% (VDD) and 0.97% (VSS) against 0.5% at the SRAM
   row; the grid over the row needs to be denser, which takes a new slice run.
-- Slice hold is +2.9 ps at the fast corner. Flat timing of a block can read
-  hold inside it a few ps worse than the block alone, which the routed flat
-  run has yet to show.
+- Slice hold is +2.9 ps at the fast corner. The routed flat run's five
+  worst hold paths per mode and corner are in the top's logic (the bitmap
+  from the read data, merge slots, `u_registers.error_seen` in shift); the
+  other failing endpoints were not listed.
 - `sb_token_err` has no reset value, so the four-state run sees it unknown until
   the first token. The interface leaves it undefined while `sb_token` is 0, but
   the check counts it as a control output and fails; it stays a listed miss.
