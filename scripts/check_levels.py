@@ -16,6 +16,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from layouts import results_folder
+
 # Outside OpenROAD the script runs itself again under 'openroad -python'
 try:
     import odb
@@ -59,7 +61,7 @@ def report(passed, name, detail):
 
 
 def results(module, revision):
-    return ROOT / "build" / module / revision / "results" / "asap7" / module / revision
+    return results_folder(module, revision)
 
 
 def latest(module, revision, stages=STAGES):

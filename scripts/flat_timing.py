@@ -19,6 +19,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from layouts import results_folder
+
 ROOT     = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LIBERTY  = PLATFORM / "lib" / "NLDM"
@@ -48,7 +50,7 @@ def finish():
 # ----------------------------------------------------------------------------
 
 def flow_files(module, revision, corner):
-    folder = ROOT / "build" / module / revision / "results" / "asap7" / module / revision
+    folder = results_folder(module, revision)
     return folder / "6_final.v", folder / "6_final.spef"
 
 
@@ -60,7 +62,7 @@ def signoff_files(module, revision, corner):
 
 def placed_files(module, revision, corner, work):
     """Netlist and placement-estimated SPEF of the latest database with a tree."""
-    folder = ROOT / "build" / module / revision / "results" / "asap7" / module / revision
+    folder = results_folder(module, revision)
     found = [folder / f"{stage}.odb" for stage in BUILT if (folder / f"{stage}.odb").exists()]
     if not found:
         return folder / f"{BUILT[-1]}.odb", folder / f"{BUILT[-1]}.spef"

@@ -15,6 +15,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from layouts import results_folder
+
 ROOT     = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LIBERTY  = PLATFORM / "lib" / "NLDM"
@@ -44,7 +46,7 @@ def finish():
 
 
 def results(level, revision):
-    return ROOT / "build" / MODULE[level] / revision / "results" / "asap7" / MODULE[level] / revision
+    return results_folder(MODULE[level], revision)
 
 
 # ----------------------------------------------------------------------------

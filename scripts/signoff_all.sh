@@ -44,7 +44,9 @@ for revision in $REVISIONS; do
     step "slice_$revision" make slice-views REVISION="$revision" SLICE_THREADS="$SLICE_THREADS"
 done
 for revision in $REVISIONS; do
-    step "top_$revision" make top-final REVISION="$revision" TOP_THREADS="$TOP_THREADS" \
+    # The ECO stage on the routed top writes the layout of record
+    # (REVISION_eco), which the sign-off configuration and the checks read
+    step "top_$revision" make top-eco REVISION="$revision" TOP_THREADS="$TOP_THREADS" \
         TOP_ROUTE_THREADS="$TOP_ROUTE_THREADS"
 done
 

@@ -12,11 +12,12 @@ patience = 4
 [vars]
 revision = "base"
 views    = "views"                 # views_placed for a top that CI takes only to synthesis
+eco      = "_eco"                  # "" for the layout before the ECO stage (make top-final)
 
 [files]
 synth = "build/sdg_top/synth/results/asap7/sdg_top/synth/1_2_yosys.v"
-odb   = "build/sdg_top/$revision/results/asap7/sdg_top/$revision/6_final.odb"
-gds   = "build/sdg_top/$revision/results/asap7/sdg_top/$revision/6_final.gds"
+odb   = "build/sdg_top/$revision/results/asap7/sdg_top/$revision$eco/6_final.odb"
+gds   = "build/sdg_top/$revision/results/asap7/sdg_top/$revision$eco/6_final.gds"
 
 # ============================================================================
 # Modes

@@ -6,9 +6,8 @@
 # filled top (ECO_ODB) with the final report's extraction (ECO_SPEF), read
 # once for each corner. The repairs place new cells and resize others; only
 # those move, every other cell is locked. The wires of each net that touches
-# a new, resized or moved cell are removed and routed again, and the result is
-# written as ECO_OUT, the 6_1_fill.odb of the ECO's flow variant, from which
-# the flow's final report and GDS follow.
+# a new, resized or moved cell are removed, the global route is brought up to
+# date, and the result is written as ECO_PLACED, which eco_route.tcl routes.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -129,47 +128,7 @@ puts "eco: $changed new, resized or moved cells, [dict size $touched] nets to ro
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router stopped 13 minutes in with DRT-1231 (a pin without an access
-# point) on a scan enable beside the changed cells, in the first trial on the
-# routed top of run top-port-hold. The wires of that pin's instance are then
-# removed too and the route is run again.
-proc eco_detailed_route {route_args} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} return
-    if {$attempt >= 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name]} {
-      error $message
-    }
-    set inst [$::eco_block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$::eco_block findInst [string map {\\ ""} $inst_name]] }
-    if {$inst eq "NULL"} { error $message }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: attempt $attempt stopped on $inst_name, its nets to route again"
-  }
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-eco_detailed_route $route_args
-set repairs 0
-while {[check_antennas] && $repairs < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  eco_detailed_route $route_args
-  incr repairs
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The figures after routing come from the global route's estimate, which the
-# final report's extraction replaces
-estimate_parasitics -global_routing
-eco_figures "after routing (global-route estimate)"
-
-write_db $::env(ECO_OUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
+# The repaired, unrouted-in-part database with its global routes is written
+# for the routing stage (eco_route.tcl), which runs in a session of its own
+write_db $::env(ECO_PLACED)
+write_sdc -no_timestamp [file rootname $::env(ECO_PLACED)].sdc

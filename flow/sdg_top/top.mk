@@ -56,7 +56,7 @@ TOP_VIEWS_PLACED    ?= build/sdg_slice/$(REVISION)/views_placed
 TOP_SYNTH_VIEWS     ?= build/sdg_slice/base/views_placed
 TOP_FINAL_IN         = $(TOP_ROUTE_CONFIG) flow/sdg_top/pre_final_report.tcl $(TOP_SLICE_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-check top-image \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco-repair top-eco top-check top-image \
         top-congestion top-bumps
 
 # ============================================================================
@@ -120,13 +120,23 @@ top-final: top-route
 TOP_ECO_VARIANT      = $(REVISION)_eco
 TOP_ECO_RESULTS      = $(TOP_WORK)/results/asap7/sdg_top/$(TOP_ECO_VARIANT)
 
-top-eco: top-final
-	$(STAGE) top-eco-$(REVISION) --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_CONFIG) \
+top-eco-repair: top-final
+	$(STAGE) top-eco-repair-$(REVISION) --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_CONFIG) \
 	  $(TOP_FINAL_IN) flow/sdg_top/eco.tcl constraints/top_flow_exceptions.sdc $(TOP_SDC) \
-	  --out $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.spef -- \
+	  --out $(TOP_ECO_RESULTS)/6_eco_placed.odb -- \
 	  bash -c "mkdir -p $(TOP_ECO_RESULTS) && \
 	  $(TOP_ORFS_ROUTE) ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb RUN_SCRIPT=flow/sdg_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
+	  ECO_PLACED=$(TOP_ECO_RESULTS)/6_eco_placed.odb RUN_SCRIPT=flow/sdg_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run"
+
+# The routing runs again, up to four times, while it stops on DRT-1231 at a
+# new pin (eco_route.tcl)
+top-eco: top-eco-repair
+	$(STAGE) top-eco-$(REVISION) --in $(TOP_ECO_RESULTS)/6_eco_placed.odb $(TOP_CONFIG) $(TOP_FINAL_IN) \
+	  flow/sdg_top/eco_route.tcl flow/sdg_top/eco_route.sh \
+	  --out $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.spef -- \
+	  bash -c "flow/sdg_top/eco_route.sh $(TOP_ECO_RESULTS)/eco_reroute.txt 4 -- \
+	  $(TOP_ORFS_ROUTE) ECO_PLACED=$(TOP_ECO_RESULTS)/6_eco_placed.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  RUN_SCRIPT=flow/sdg_top/eco_route.tcl && \
 	  $(TOP_ORFS_ROUTE) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds"
 
 # ============================================================================
