@@ -17,8 +17,11 @@ export POST_CTS_TCL           = flow/common/post_cts.tcl
 export PRE_CTS_TCL            = flow/sdg_slice/pre_cts.tcl
 export SRAM_CLOCK_LEAD        = 80           # ps
 
-# Flat timing reads hold inside the slice a few ps worse than the slice alone
-export HOLD_SLACK_MARGIN      = 10           # ps
+# Flat timing reads hold inside the slice a few ps worse than the slice alone,
+# and the routed slice read 11.7 ps below the repair's 10 ps margin at the
+# fast corner, where a gated clock's 28-sink leaf captures (run
+# slice-route-grid). In ps.
+export HOLD_SLACK_MARGIN      = 15
 
 # ============================================================================
 # Routing and antennas
