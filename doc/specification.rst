@@ -875,6 +875,16 @@ outline of 143.964 × 89.910 µm, where the same area gives 48.7%. The
 recomputed outline is the floorplan of the next layout runs of both
 revisions.
 
+The signed-off base slice (run slice-route-edge) counts more: its hold
+repair works to a 15 ps margin, for 3,277 hold buffers after the tree where
+the first pass had 1,851 at 10 ps, and its standard cells and taps take
+4,546 µm². With the SRAMs that is 6,418 µm², 46.3% of the base outline, and
+48.7% of the strip outline by the same area, above the 48% target. The rules
+above would give a strip outline of 6,418 / 0.48 = 13,371 µm², a slice of
+about 150.1 × 93.8 µm (base) and 150.1 × 89.1 µm (strip), and a die of about
+634.5 × 261.6 µm (base). That outline has not been laid out; it, or a hold
+repair that needs fewer buffers, is open.
+
 Spine height
 ------------
 

@@ -36,4 +36,5 @@ top-route-hb        sdg_top    base      GDS         -269.4    -127,500  -34.3  
 top-port-hold       sdg_top    base      GDS         -222.0    -76,360   -30.8      0                       clean       8,346
 top-trunk           sdg_top    base      GDS         -104.3    -11,053   -23.5      0                       0 (5)       7,525 placed
 slice-route-grid    sdg_slice  base      GDS         +25.8     0         -1.7       0                       clean       4,344
+slice-route-edge    sdg_slice  base      GDS         +16.7     0         +9.6       0                       clean       4,458
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

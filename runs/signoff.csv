@@ -6,18 +6,18 @@ sdg_slice-base,bench_port_cycles_per_draw,33.09
 sdg_slice-base,bench_power_window_end_ns,2421.9
 sdg_slice-base,bench_power_window_start_ns,354.6
 sdg_slice-base,bench_replay_cycles,32
-sdg_slice-base,cell_area_um2,4344.11
+sdg_slice-base,cell_area_um2,4458.3
 sdg_slice-base,core_area_um2,13857.9
 sdg_slice-base,die_area_um2,13857.9
 sdg_slice-base,excepted_endpoints,0
 sdg_slice-base,exceptions,1
-sdg_slice-base,hold_slack_ns,-0.001736
+sdg_slice-base,hold_slack_ns,0.009564
 sdg_slice-base,period_ns,0.938
-sdg_slice-base,power_mw,71.1911
-sdg_slice-base,setup_slack_ns,0.025804
+sdg_slice-base,power_mw,71.3267
+sdg_slice-base,setup_slack_ns,0.016677
 sdg_slice-base,synth_cells,26497
 sdg_slice-base,timed_endpoints,23356
-sdg_slice-base,wire_length_um,218207
+sdg_slice-base,wire_length_um,221500
 sdg_top-base,bench_latency_cycles,12
 sdg_top-base,bench_one_slice_port_cycles_per_draw,33.38
 sdg_top-base,bench_one_slice_replay_cycles,32.38

@@ -11,28 +11,28 @@ top level `sdg_top` over eight copies of the hardened slice `sdg_slice`, each wi
 eight 64x64 two-port SRAMs, in two revisions: `base` and `strip` (the north edge
 cedes 9.3 um to the binning unit).
 
-![State slice, base revision, routed: eight SRAMs on the north edge, pins on the spine edge (south)](runs/images/sdg_slice_base_routed.png)
+![State slice, base revision, routed and signed off (run slice-route-edge): eight SRAMs on the north edge, pins on the spine edge (south)](runs/images/sdg_slice_base_edge_routed.png)
 
 ![Top, base revision, routed (run top-port-hold): eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_routed.png)
 
 ## Status
 
 The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
-`29698e1`). The slice is routed to GDS on the outline recomputed at RTL
-freeze with a denser grid over its SRAMs (run slice-route-grid), and its full
-sign-off run ends in SIGNOFF FAIL on 1.7 ps of hold at the fast corner (two
-endpoints), with the static drop open at 0.72% on VDD at a pin-edge buffer
-(the SRAM row no longer leads); both are listed in `signoff/pending`. The top is routed to GDS
+`29698e1`). The base slice is signed off: run slice-route-edge (flow of
+commit `858b3fc`) ends in SIGNOFF PASS with 27 checks passed and nothing
+pending. Its 15 ps hold margin costs area, and the project's level check
+fails on the slice's utilization (46.3% against 45.6%), listed in
+`signoff/pending`. The top is routed to GDS
 from the RTL before freeze (run top-port-hold, the layout of record) and its
 full sign-off run in both modes ended in SIGNOFF FAIL: timing (setup, hold,
 slew, port clock spread) and the static IR drop are open, and the levels
 check fails because the slice's sign-off report predates the RTL changes at
 freeze. Those misses are listed in `signoff/pending`, as are routed flat
 timing and the slow-corner clock across the levels. The top's scan chains
-flush through the routed netlists. Nothing is signed off. Figures come from
+flush through the routed netlists. The top is not signed off. Figures come from
 runs on the RTL, constraints and flow of commit `3165a31` (top-port-hold, with
-`TOP_PORT_HOLD = 1`), `d814df9` (top-trunk) and `bf82360` (slice-route-grid),
-each named in the table; the run records in `runs/` give their report lines.
+`TOP_PORT_HOLD = 1`), `d814df9` (top-trunk), `bf82360` (slice-route-grid) and
+`858b3fc` (slice-route-edge), each named in the table; the run records in `runs/` give their report lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,15 +41,15 @@ each named in the table; the run records in `runs/` give their report lines.
 | Latency, AXI beat to last change on the state bus | at most 12 cycles | 12 | bench `latency` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, slice 29 / 20 | sign-off `mutants` |
 | Coverage, lines / branches | 90% / 90% | top 99.9% / 99.4%, slice 100% / 100% | sign-off `coverage` |
-| Slice sign-off checks | SIGNOFF PASS | FAIL: 25 passed; hold -1.7 ps at FF on 2 endpoints (failed), `ir` open | slice-route-grid |
-| Slice setup / hold, func, worst corner | 0 ps | +25.8 ps (SS) / -1.7 ps (FF, 2 endpoints) | slice-route-grid (sign-off `slack`) |
-| Slice DRC, LVS, routing, parasitics, equivalence, gate simulation, slew | clean | all pass | slice-route-grid |
-| Slice static IR drop | 0.5% | 0.72% VDD at a pin-edge output buffer (open), VSS passes; 1.01% / 0.97% at the SRAM row before the denser grid | slice-route-grid, slice-route-freeze |
-| Slice power, workload | stated | 71.2 mW | slice-route-grid |
-| Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 29,274 routed | slice-route-freeze |
-| Slice utilization | 45.6% base, 48% after the strip | 45.4% routed base, 45.0% placed strip | slice-route-freeze, strip-place-freeze |
+| Slice sign-off checks | SIGNOFF PASS | **PASS**: 27 passed, none pending | slice-route-edge |
+| Slice setup / hold, func, worst corner | 0 ps | +16.7 ps (SS) / +9.6 ps (FF) | slice-route-edge (sign-off `slack`) |
+| Slice DRC, LVS, routing, parasitics, equivalence, gate simulation, slew | clean | all pass | slice-route-edge |
+| Slice static IR drop | 0.5% | 0.43% VDD, 0.45% VSS (0.72% VDD at a pin-edge buffer before the edge rows were kept clear) | slice-route-edge, slice-route-grid |
+| Slice power, workload | stated | 71.3 mW | slice-route-edge |
+| Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 31,116 routed | slice-route-edge |
+| Slice utilization | 45.6% base, 48% after the strip | 46.3% routed base (fails: the 15 ps hold margin's buffers), 45.0% placed strip | slice-route-edge, strip-place-freeze |
 | Slice scan flush | every chain | 4 chains of 1,354 and 1,355, pass on the routed slice | `make scan-flush` |
-| SLVT share | at most 25% | slice 13.6%, top 6.4% (routed) | top-port-hold (`make level-checks`) |
+| SLVT share | at most 25% | slice 12.8%, top 6.4% (routed) | slice-route-edge, top-port-hold (`make level-checks`) |
 | Channels, pin sides, macro orientation | 10 um, spine edge, MX south row, FN/N pairs | pass | `make level-checks` |
 | Four-state simulation after reset | no unknown control output | pass (3,000 core samples) | RTL at freeze (`make four-state`) |
 | Top's own cells (plan 34,000) | 1.5 x 32,000 | 40,516 synthesized, 45,608 placed at RTL freeze (38,578 synthesized before) | top-trunk |
@@ -66,7 +66,7 @@ each named in the table; the run records in `runs/` give their report lines.
 | Top crossings | every crossing listed | 7 of 7 | top-port-hold (sign-off `crossings`) |
 | Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the routed netlists | top-port-hold (`make scan-flush-top`) |
 | Flat timing, routed (sign-off extraction) | 0 ps | func setup -225.8 ps (slow, 1,431 endpoints), hold -28.8 ps (slow) and -32.8 ps (fast, 565 endpoints); shift meets setup, hold -4.5 ps (fast, 2 endpoints) | top-port-hold (`make flat-timing`) |
-| Slice clock against the top's registers | within 46.9 ps | slow -70.5 ps on `u_slice2` (fails), fast +42.3 ps | top-port-hold (`make level-checks`) |
+| Slice clock against the top's registers | within 46.9 ps | slow -68.2 ps on `u_slice2` (fails), fast +44.6 ps | top-port-hold with the slice views of slice-route-edge (`make level-checks`) |
 | Pin comparison between revisions | no difference on kept edges | clean at placement | top-place-strip |
 
 ## RTL freeze
@@ -128,20 +128,22 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
 - The repair log's "Inserted N hold buffers" counts its last pass only; the
   figures of 682 and 96 hold buffers in earlier records were read from it.
 - Clock across the levels: on the routed top at the slow corner `u_slice2`
-  runs 70.5 ps ahead of the top's register mean, against 46.9 ps (run
-  top-port-hold, `make level-checks`); the fast corner passes at 42.3 ps. The
+  runs 68.2 ps ahead of the top's register mean, against 46.9 ps (run
+  top-port-hold's layout with the views of run slice-route-edge, `make
+  level-checks`; 70.5 ps with the views of run slice-route-grid); the fast
+  corner passes at 44.6 ps. The
   trunk of run top-trunk brings the slices within 1 ps (slow) and 9 ps (fast)
   of the mean after the tree, by placement estimates.
-- Slice static IR drop: with 14 M5 strap pairs over each SRAM the drop at
-  the SRAM row left the report (1.01% and 0.97% before), VSS passes, and VDD
-  peaks at 0.72% against 0.5% at an output port buffer in the bottom row on
-  the pin edge, below the first M6 strap (run slice-route-grid); that row
-  needs a strap of its own or a denser M5 grid, which takes another run.
-- Slice hold: -1.7 ps at the fast corner on two endpoints whose only cell is
-  already RVT (run slice-route-grid). The routing-free ECO cannot slow a
-  register or a clock buffer without the timer aborting, so it needs a
-  delay cell and an ECO with routing. The routed flat run's worst hold paths
-  are in the top's logic.
+- Slice utilization: the signed-off slice (run slice-route-edge) fills
+  46.3% of the base outline against the 45.6% that 48% after the strip
+  gives (`make level-checks` fails). Its hold repair works to a 15 ps
+  margin, which fixed the two endpoints that missed by 1.7 ps in run
+  slice-route-grid but took 3,277 hold buffers after the tree against 1,851
+  at 10 ps. The outline derived at RTL freeze from the first pass's area is
+  then too small by about 1.3 um in width and 0.8 um in height per slice
+  (specification, Floorplan, Outline at RTL freeze); deriving it again, or a
+  hold repair with fewer buffers, is open. The strip slice has not been laid
+  out with this change.
 - The slice's remaining mutant survivor (rank stage, `present`) changes only
   packet lanes that are not valid, which the interface leaves undefined.
 - `sdg_burst_queue` and `sdg_draw_queue` repeat the same FIFO body.
