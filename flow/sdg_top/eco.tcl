@@ -67,11 +67,6 @@ foreach inst [$::eco_block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Hold delay cells that the platform's don't-use list bars (HB1xp67 to
-# HB4xp67), for hold repair only, as after the tree
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-}
 repair_design
 eco_figures "after slew repair"
 
@@ -81,7 +76,17 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_gate_cloning
   eco_figures "after setup repair"
 }
+# Hold delay cells that the platform's don't-use list bars (HB1xp67 to
+# HB4xp67), for hold repair only, as after the tree. They were once released
+# ahead of the slew repair, which then used an HB1xp67 as a long wire's
+# repeater: 875 ps of slew and -286.7 ps into a slice in run top-trunk-eco.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 90
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 eco_figures "after hold repair"
 
 # Resized cells may now overlap their neighbours: they and the new cells are
