@@ -18,6 +18,7 @@ help:
 	@echo "make slice-place       slice through placement (REVISION=base|strip)"
 	@echo "make slice-final       slice to GDS (REVISION=base|strip); slice-views adds its views"
 	@echo "make top-final         top to GDS (REVISION=base|strip)"
+	@echo "make top-eco           ECO on the routed top, then final report and GDS"
 	@echo "make project-checks    scan flush, four-state, flat timing and level checks"
 	@echo "make signoff           both levels to GDS, sign-off runs and own checks (REVISIONS=base strip)"
 

@@ -9,10 +9,11 @@ and the worst of both corners after the clock tree. Placed rows read the
 placed database, routed rows the sign-off command's extraction. Overflow is the
 placer's estimate for a placed slice and global routing otherwise.
 A DRC figure followed by (n) counts the detailed router's violations after
-its pass n, and "left" those at a stopped route. Run top-trunk has no sign-off run: its WNS,
+its pass n, and "left" those at a stopped route. Runs top-trunk and top-trunk-eco have no sign-off run: their WNS,
 TNS and hold are the flow's final report. The DRC of runs top-route-hb and
 top-port-hold is the sign-off check's, on the 328 windows it sampled of the
-die's 1,638; their cell area is the top's own cells. The top's rows before
+die's 1,638; their cell area is the top's own cells. A cell area marked
+"flow" is the flow's final report's, taps included. The top's rows before
 routing read the flow's own reports.
 Each run has a record of the same name in this folder.
 
@@ -36,5 +37,6 @@ top-route-hb        sdg_top    base      GDS         -269.4    -127,500  -34.3  
 top-port-hold       sdg_top    base      GDS         -222.0    -76,360   -30.8      0                       clean       8,346
 top-trunk           sdg_top    base      GDS         -104.3    -11,053   -23.5      0                       0 (5)       7,525 placed
 slice-route-grid    sdg_slice  base      GDS         +25.8     0         -1.7       0                       clean       4,344
+top-trunk-eco       sdg_top    base      GDS         -286.7    -8,168    -11.8      0                       0 (11)      8,777 flow
 slice-route-edge    sdg_slice  base      GDS         +16.7     0         +9.6       0                       clean       4,458
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -3,17 +3,22 @@
 # ============================================================================
 
 # Runs through ORFS 'make run' on the database that eco.tcl writes
-# (ECO_PLACED), whose untouched nets keep their wires and whose touched nets
-# have only their global routes. The router works incrementally: the nets
-# without wires are routed, the rest are repaired where they now conflict.
+# (ECO_PLACED), whose global routes are up to date after the repairs.
 #
-# The incremental router can stop with DRT-1231 ("Pin ... does not have
-# access point") on a pin of a net that kept its wires: it stopped so on a
-# scan enable pin in both trials, 13 and 21 minutes in. This session then
-# writes the pin's name to ECO_REROUTE and exits with code 3, and the stage
-# (eco_route.sh) runs it again; each run first removes the wires of every net
-# on the instances that ECO_REROUTE names, so that those nets are routed again
-# from their global routes like the touched ones.
+# With ECO_FULL_ROUTE = 0 the router works incrementally: the touched nets,
+# which have no wires, are routed and the rest repaired where they conflict.
+# On run top-trunk that mode stopped with DRT-1231 ("Pin ... does not have
+# access point") on scan pins of registers whose nets kept their wires, in
+# its first pass (twice) and in its third, after 17,511 violations in the
+# first pass and 4,500 in the second: the router's pin access, computed anew
+# on the changed placement, no longer meets those wires. With ECO_FULL_ROUTE
+# = 1 (the default) every signal net's wires are removed first and the whole
+# top is routed again from the global routes, as in the route stage.
+#
+# In either mode a stop on DRT-1231 writes the pin's name to ECO_REROUTE and
+# exits with code 3, and the stage (eco_route.sh) runs this session again;
+# each run first removes the wires of every net on the instances that
+# ECO_REROUTE names.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 read_db $::env(ECO_PLACED)
@@ -46,6 +51,19 @@ foreach pin $reroute_pins {
   }
 }
 puts "eco_route: [llength $reroute_pins] pins named from earlier runs, wires of $cleared nets removed"
+
+if {$::env(ECO_FULL_ROUTE)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco_route: full route, wires of $cleared signal nets removed"
+}
 
 # The router's messages are kept so that a stop on DRT-1231 can name its pin
 # (tee takes the command's own flags for its, so the call goes through a proc)

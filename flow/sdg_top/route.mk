@@ -97,6 +97,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # its nets.
 export ECO_SETUP             ?= 1
 export ECO_SETUP_PASSES      ?= 2
+# Every signal net routed again after the repairs (eco_route.tcl)
+export ECO_FULL_ROUTE        ?= 1
 
 # ============================================================================
 # Final report and GDS

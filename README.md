@@ -63,6 +63,7 @@ runs on the RTL, constraints and flow of commit `3165a31` (top-port-hold, with
 | Top detailed route | no violations | 0 after eight passes (27,825 after the first) | top-port-hold |
 | Top global route | no overflow | 0 at the placement's 15% reduction | top-port-hold, top-trunk |
 | Top with the slices' clock trunk, RTL at freeze (flow's reports) | 0 ps | global route -90.5 ps, TNS -9.6 ns, hold -24.1 ps; routed, final report -104.3 ps, TNS -11.1 ns, hold -23.5 ps (top-port-hold: -214.7 ps, -57.1 ns); no sign-off run | top-trunk |
+| Top ECO on run top-trunk, full route (flow's final report) | 0 ps | setup -286.7 ps (a hold cell as a wire repeater), TNS -8.2 ns, hold -11.8 ps, 149 slew violations; routed clean; no sign-off run | top-trunk-eco |
 | Top crossings | every crossing listed | 7 of 7 | top-port-hold (sign-off `crossings`) |
 | Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the routed netlists | top-port-hold (`make scan-flush-top`) |
 | Flat timing, routed (sign-off extraction) | 0 ps | func setup -225.8 ps (slow, 1,431 endpoints), hold -28.8 ps (slow) and -32.8 ps (fast, 565 endpoints); shift meets setup, hold -4.5 ps (fast, 2 endpoints) | top-port-hold (`make flat-timing`) |
@@ -109,13 +110,23 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
   -23.5 ps, led by the merge queues into the gather register, whose gated
   clock still arrives 81 ps early. Its ECO and sign-off run are the next
   steps; until then it is not the layout of record.
-- The ECO stage on the routed top (`make top-eco`, `flow/sdg_top/eco.tcl`)
-  has not yet routed a result. On run top-trunk its repairs took slew
-  violations from 422 to 13 and setup from -104.3 to 0.0 ps by estimate,
-  hold from -39.2 to -18.1 ps, but its detailed route stopped on DRT-1231 (no
-  access point on an untouched scan enable), as in the trial on run
-  top-port-hold. The retry that it has does not take, since the error it
-  catches names only the code, not the pin. It is not part of `make signoff`.
+- The ECO stage on the routed top (`make top-eco`: `flow/sdg_top/eco.tcl`
+  for the repairs, `flow/sdg_top/eco_route.tcl` for the routing) is now part
+  of `make signoff`, and the sign-off configuration and the project's checks
+  read its layout (`REVISION_eco`). On run top-trunk its repairs took slew
+  violations from 422 to 13 and setup from -104.3 to 0.0 ps by estimate, hold
+  from -39.2 to -18.1 ps (run top-trunk-eco). Routed incrementally it stopped
+  three times on DRT-1231 at scan pins of untouched registers; the stage
+  names the pin and runs again, but a stop can come in any pass, so it now
+  routes the whole top again from the repaired global routes
+  (`ECO_FULL_ROUTE = 1`). So run, it routed clean in 12 passes (2 h 24 min
+  at 12 threads). The flow's final report then read TNS -8.2 ns (-11.1 ns
+  before), hold -11.8 ps (-23.5 ps) and 149 slew violations (422), but setup
+  -286.7 ps (-104.3 ps): the slew repair had used a hold delay cell
+  (HB1xp67) as a long wire's repeater into `u_slice7`, since the script
+  released the hold delay cells before it, and the repairs judge new nets
+  without parasitics. The script now releases them for the hold repair
+  alone; that has not been run. No sign-off run has read this layout.
 - Top hold at the ports: every input's minimum delay counts from one
   register's early clock arrival, so with the 5% derates most port-to-register
   paths need hold delay. With `TOP_PORT_HOLD = 1` (the default since run
@@ -149,11 +160,14 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
 - `sdg_burst_queue` and `sdg_draw_queue` repeat the same FIFO body.
 - The strip revision was taken to placement only (strip-place-freeze).
 - `make signoff` was not run end to end. Its parts were run by stages: the
-  slice from floorplan to views takes about 2 h 10 min on a shared machine
-  (detailed routing 90 min) and its sign-off run 26 min; the top from
-  synthesis to global route about 1 h 15 min, detailed routing 3 to 3.5 h at
-  7 or 8 threads, and its sign-off run 1 h 40 min to 2 h 20 min (drc most of
-  it). Both revisions take twice that, more than one working session.
+  slice from floorplan to views takes about 2 h on a shared machine
+  (detailed routing 77 min at 8 threads in run slice-route-edge) and its
+  sign-off run 20 to 31 min; the top from synthesis to global route about
+  1 h 15 min, detailed routing 2 h 36 min at 12 threads (run top-trunk), the
+  ECO stage's repairs 13 min and its full route about as long again, and its
+  sign-off run 1 h 40 min to 2 h 20 min (drc most of it). Both revisions take
+  twice that, more than one working session; the stages' content stamps let
+  a stopped `make signoff` go on from the stage it was in.
 
 ## Layout of the repository
 
@@ -190,6 +204,7 @@ Other targets:
     make model                          Murphi models (needs Debian's rumur)
     make slice-final REVISION=base      slice to GDS; slice-views adds its views
     make top-final REVISION=base        top to GDS (needs the slice's views and GDS)
+    make top-eco REVISION=base          ECO on the routed top: repairs, full route, final report, GDS
     make project-checks REVISION=base   scan flush, four-state, flat timing, level checks
     make signoff REVISIONS="base strip" every level to GDS, sign-off runs and own checks
 
