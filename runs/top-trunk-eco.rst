@@ -42,9 +42,9 @@ Routing: incremental, then in full
 
 The repairs' database, with its global routes brought up to date, is
 written once (``6_eco_placed.odb``, 13 minutes), and the routing runs in
-sessions of its own. Incrementally, the router stopped three times on
-DRT-1231, each time on a scan pin of an untouched register in the bucket
-queue::
+sessions of its own. Incrementally, the router stopped twice more on
+DRT-1231 (after the ECO trial of run top-trunk), each time on a scan pin of
+an untouched register in the bucket queue::
 
   attempt 1, pass 0 at 70-80%:  Pin u_bucket_queue.g_row\[0\].entry_held\[263\]$_DFF_P_/SE does not have access point
   attempt 2, pass 0 at 70-80%:  passed that point; passes 0 and 1: 17,511  2,084 violations

@@ -29,7 +29,11 @@ slew, port clock spread) and the static IR drop are open, and the levels
 check fails because the slice's sign-off report predates the RTL changes at
 freeze. Those misses are listed in `signoff/pending`, as are routed flat
 timing and the slow-corner clock across the levels. The top's scan chains
-flush through the routed netlists. The top is not signed off. Figures come from
+flush through the routed netlists. The top is not signed off. Its latest
+layout, the frozen RTL with the slices' clock trunk after the ECO stage (run
+top-trunk-eco), routes clean, but its flow report reads -286.7 ps of setup
+from a repair fault that is now fixed and not yet rerun; no sign-off run has
+read it. Figures come from
 runs on the RTL, constraints and flow of commit `3165a31` (top-port-hold, with
 `TOP_PORT_HOLD = 1`), `d814df9` (top-trunk), `bf82360` (slice-route-grid) and
 `858b3fc` (slice-route-edge), each named in the table; the run records in `runs/` give their report lines.
@@ -108,8 +112,9 @@ runs of this pass use that outline, snapped to 148.770 x 93.150 um and
   frozen RTL with the slices' clock trunk to GDS: the flow's final report
   reads -104.3 ps and -11.1 ns (top-port-hold: -214.7 ps and -57.1 ns), hold
   -23.5 ps, led by the merge queues into the gather register, whose gated
-  clock still arrives 81 ps early. Its ECO and sign-off run are the next
-  steps; until then it is not the layout of record.
+  clock still arrives 81 ps early. Its ECO ran (run top-trunk-eco, next
+  item); the ECO again with the corrected script and a sign-off run are the
+  next steps, and until then it is not the layout of record.
 - The ECO stage on the routed top (`make top-eco`: `flow/sdg_top/eco.tcl`
   for the repairs, `flow/sdg_top/eco_route.tcl` for the routing) is now part
   of `make signoff`, and the sign-off configuration and the project's checks
