@@ -3,11 +3,23 @@
 # ============================================================================
 
 # Runs through ORFS 'make run' with CORNERS = slow fast on the routed and
-# filled top (ECO_ODB) with the final report's extraction (ECO_SPEF), read
-# once for each corner. The repairs place new cells and resize others; only
-# those move, every other cell is locked. The wires of each net that touches
-# a new, resized or moved cell are removed, the global route is brought up to
-# date, and the result is written as ECO_PLACED, which eco_route.tcl routes.
+# filled top (ECO_ODB). The final report's extraction (ECO_SPEF), read once
+# for each corner, gives the figures before the repairs. The repairs place
+# new cells and resize others; only those move, every other cell is locked.
+# The wires of each net that touches a new, resized or moved cell are
+# removed, the global route is brought up to date, and the result is written
+# as ECO_PLACED, which eco_route.tcl routes.
+#
+# Parasitics for the repairs (ECO_PARASITICS): with 'spef' the repairs ran
+# on the extraction, but the resizer reads no extraction (EST-0027, wire
+# load models): its slew repair found 29 violations where the timer counted
+# 422, the nets it changed lost their extraction, and the timer then counted
+# 13 where the routed result had 144 (run top-trunk-eco). With
+# 'global_routing' (the default) every net, new ones too, is estimated from
+# its global route, as in the flow's global route stage. Those estimates read
+# setup 14 ps better than the extraction on run top-trunk (-90.4 against
+# -104.3 ps), which ECO_SETUP_MARGIN covers, and ECO_SLEW_MARGIN (percent)
+# covers the same for slew.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -66,14 +78,21 @@ foreach inst [$::eco_block getInsts] {
 # The flow's layers and adjustment for global routing
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+if {$::env(ECO_PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+  eco_figures "before, global-route parasitics"
+} elseif {$::env(ECO_PARASITICS) ne "spef"} {
+  error "eco: ECO_PARASITICS is '$::env(ECO_PARASITICS)', not spef or global_routing"
+}
 
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 eco_figures "after slew repair"
 
 # Setup first: its resizing undid hold repair's work when it came after
 # (-34.5 ps from +2.8 ps on the routed top of run top-port-hold)
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
-  repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_gate_cloning
+  repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_gate_cloning \
+    -setup_margin $::env(ECO_SETUP_MARGIN)
   eco_figures "after setup repair"
 }
 # Hold delay cells that the platform's don't-use list bars (HB1xp67 to
@@ -82,6 +101,14 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
 # repeater: 875 ps of slew and -286.7 ps into a slice in run top-trunk-eco.
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+# Each load of a forked input port first gets delay cells of its own, as
+# after the tree: the routed top's last hold miss was such a load (axi_rdata
+# into the capture's beat register, -11.8 ps in run top-trunk-eco)
+if {[info exists ::env(PORT_HOLD_TCL)]} {
+  source $::env(PORT_HOLD_TCL)
+  port_hold $::env(HOLD_SLACK_MARGIN) $::env(PORT_HOLD_SETUP_MARGIN) $::env(PORT_HOLD_CELLS)
+  eco_figures "after port hold"
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 90
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {

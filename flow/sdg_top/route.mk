@@ -97,6 +97,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # its nets.
 export ECO_SETUP             ?= 1
 export ECO_SETUP_PASSES      ?= 2
+# Parasitics for the repairs, and the margins for their optimism (eco.tcl):
+# setup in ps, slew and load in percent
+export ECO_PARASITICS        ?= global_routing
+export ECO_SETUP_MARGIN      ?= 15
+export ECO_SLEW_MARGIN       ?= 10
 # Every signal net routed again after the repairs (eco_route.tcl)
 export ECO_FULL_ROUTE        ?= 1
 
