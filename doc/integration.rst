@@ -21,8 +21,8 @@ ports, formats and registers are specified in the Tobago-SDG interface
 document.
 
 The block comes in two revisions with the same netlist. The base revision is
-629.4 × 260.0 µm. The strip revision is 629.4 × 250.7 µm and leaves a strip of
-9.3 µm along the north edge to the binning unit.
+634.6 × 261.6 µm. The strip revision is 634.6 × 252.22 µm and leaves a strip
+of 9.38 µm along the north edge to the binning unit.
 
 Hand-off views
 ==============

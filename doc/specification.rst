@@ -828,11 +828,11 @@ in the capture and parser, the gather's lanes in rank order, a reset value
 for ``sb_token_err``) were called for by the first routed top (runs
 top-route-hb and top-port-hold) and are given in sections 6.2 and 7.3. The
 outline above was planned from
-estimates, and it is recomputed here from the routed base slice of that RTL
-(run slice-route-base), with the same rules: 48% utilization after the strip,
-a base slice 5% taller than the strip slice and 1.6 times as wide as it is
-tall. The measured areas and the outline that follows from them are given in
-the following table.
+estimates, and it is recomputed here from the signed-off base slice of that
+RTL (run slice-route-edge), with the same rules: 48% utilization after the
+strip, a base slice 5% taller than the strip slice and 1.6 times as wide as it
+is tall. The measured areas and the outline that follows from them are given
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -840,50 +840,44 @@ the following table.
 
    * - Item
      - Value
-   * - Standard cells, routed (29,516 cells, fill and decap aside)
-     - 4,348.6 µm²
-   * - Tap cells (2,939)
-     - 85.7 µm²
+   * - Standard cells, routed (31,116 cells, fill and decap aside)
+     - 4,458.3 µm²
+   * - Tap cells (2,993)
+     - 87.3 µm²
    * - SRAMs (8)
      - 1,872.6 µm²
    * - Counted area
-     - 6,306.9 µm²
-   * - Strip outline, 6,306.9 / 0.48
-     - 13,139 µm²
+     - 6,418.2 µm²
+   * - Strip outline, 6,418.2 / 0.48
+     - 13,371 µm²
    * - Base slice, planned (W × H)
-     - 148.8 × 93.0 µm
+     - 150.1 × 93.8 µm
    * - Strip slice, planned (W × H)
-     - 148.8 × 88.35 µm
+     - 150.1 × 89.11 µm
    * - Base slice, snapped (sites × rows)
-     - 148.770 × 93.150 µm (2,755 × 345), 45.5%
+     - 150.066 × 93.960 µm (2,779 × 348), 45.5%
    * - Strip slice, snapped (sites × rows)
-     - 148.770 × 88.560 µm (2,755 × 328), 47.9%
+     - 150.066 × 89.370 µm (2,779 × 331), 47.9%
    * - Die, base (W × H)
-     - 629.4 × 260.0 µm
+     - 634.6 × 261.6 µm
    * - Die, strip (W × H)
-     - 629.4 × 250.7 µm
+     - 634.6 × 252.22 µm
 
-The width follows from W × 0.95 × W / 1.6 = 13,139 µm². Rows are rounded up,
-so that snapping never takes the strip slice above 48%. The die keeps the
-spine of 64 µm, the channels of 8 µm and the edge margins of 5.1 µm and
-5.0 µm, so it is 4 × 148.8 + 3 × 8.0 + 2 × 5.1 = 629.4 µm wide and
-2 × 93.0 + 64.0 + 10.0 = 260.0 µm tall in the base revision. The strip
-revision is one tenth of a slice's height (9.3 µm) shorter.
+The width follows from W × 0.95 × W / 1.6 = 13,371 µm² and is rounded up to
+0.1 µm. Rows are rounded up, so that snapping never takes the strip slice
+above 48%. The die keeps the spine of 64 µm, the channels of 8 µm and the edge
+margins of 5.1 µm and 5.0 µm, so it is 4 × 150.1 + 3 × 8.0 + 2 × 5.1 =
+634.6 µm wide and 2 × 93.8 + 64.0 + 10.0 = 261.6 µm tall in the base
+revision. The strip revision is one tenth of a slice's height (9.38 µm)
+shorter.
 
-The routed base slice of the first full pass was still built on the planned
-outline of 143.964 × 89.910 µm, where the same area gives 48.7%. The
-recomputed outline is the floorplan of the next layout runs of both
-revisions.
-
-The signed-off base slice (run slice-route-edge) counts more: its hold
-repair works to a 15 ps margin, for 3,277 hold buffers after the tree where
-the first pass had 1,851 at 10 ps, and its standard cells and taps take
-4,546 µm². With the SRAMs that is 6,418 µm², 46.3% of the base outline, and
-48.7% of the strip outline by the same area, above the 48% target. The rules
-above would give a strip outline of 6,418 / 0.48 = 13,371 µm², a slice of
-about 150.1 × 93.8 µm (base) and 150.1 × 89.1 µm (strip), and a die of about
-634.5 × 261.6 µm (base). That outline has not been laid out; it, or a hold
-repair that needs fewer buffers, is open.
+The slice's counted area includes its hold repair, which works to a 15 ps
+margin and placed 3,277 hold buffers after the tree. An earlier derivation
+from the first pass's base slice (run slice-route-base, 1,851 hold buffers at
+a 10 ps margin, 6,306.9 µm²) gave 148.8 × 93.0 µm and a die of
+629.4 × 260.0 µm. The runs of the first full pass, the signed-off slice among
+them, were laid out on that earlier outline, snapped to 148.770 × 93.150 µm,
+where the signed-off slice's area gives 46.3%.
 
 Spine height
 ------------
@@ -920,12 +914,12 @@ of the top confirms the figure.
 Die
 ---
 
-The die follows from the outline at RTL freeze. It is 4 × 148.8 + 3 × 8.0 µm
-of slice slots and channels, plus 5.1 µm at the west and east edges, 629.4 µm
-in all. Its height is 2 × 93.0 + 64.0 µm plus 5.0 µm at the north and south
-edges, 260.0 µm in the base revision and 2 × 88.35 + 64.0 + 10.0 = 250.7 µm in
-the strip revision. The slices are placed against the spine, so a slice's
-snapped outline (93.150 or 88.560 µm tall) reaches 0.15 or 0.21 µm into the
+The die follows from the outline at RTL freeze. It is 4 × 150.1 + 3 × 8.0 µm
+of slice slots and channels, plus 5.1 µm at the west and east edges, 634.6 µm
+in all. Its height is 2 × 93.8 + 64.0 µm plus 5.0 µm at the north and south
+edges, 261.6 µm in the base revision and 2 × 89.11 + 64.0 + 10.0 = 252.22 µm
+in the strip revision. The slices are placed against the spine, so a slice's
+snapped outline (93.960 or 89.370 µm tall) reaches 0.16 or 0.26 µm into the
 margin at the edge away from it. With the origin at the south-west corner, the
 rows lie as follows.
 
@@ -937,17 +931,17 @@ rows lie as follows.
      - Base
      - Strip
    * - South row of slices
-     - 4.85 to 98.0 µm
-     - 4.79 to 93.35 µm
+     - 4.84 to 98.8 µm
+     - 4.74 to 94.11 µm
    * - Spine
-     - 98.0 to 162.0 µm
-     - 93.35 to 157.35 µm
+     - 98.8 to 162.8 µm
+     - 94.11 to 158.11 µm
    * - North row of slices
-     - 162.0 to 255.15 µm
-     - 157.35 to 245.91 µm
+     - 162.8 to 256.76 µm
+     - 158.11 to 247.48 µm
    * - North edge
-     - 260.0 µm
-     - 250.7 µm
+     - 261.6 µm
+     - 252.22 µm
 
 Slice floorplan
 ---------------
@@ -955,8 +949,8 @@ Slice floorplan
 The slice's spine edge is its south edge in its own coordinates, and the edge
 away from the spine is its north edge. The rows on the south and north edges
 are removed, because the rails of those rows would lie half outside the die,
-where they take no via. Cells are therefore placed in 343 rows in the base
-slice and in 326 in the strip slice.
+where they take no via. Cells are therefore placed in 346 rows in the base
+slice and in 329 in the strip slice.
 
 The eight SRAMs stand in one row along the north edge, in four facing pairs.
 The macro's pins are on its west edge, so the west macro of each pair, the
@@ -1092,10 +1086,10 @@ stays exactly 64 µm high, and the channels between slices measure 7.956 to
 8.100 µm after snapping to the track grid. The die margins are 5.1 µm in x and
 5.0 µm in y, with the core 0.54 µm inside the die.
 
-``clk_core`` sits on M6 at y = 127.632 µm, the centre of the spine band that
-both revisions share (98.0 to 157.35 µm). The west pins cannot move between
-revisions, so the clock pin cannot sit on each revision's own spine centre
-line (130.0 µm and 125.35 µm). The AXI pins use every second track on M4 and M6, and the resets
+``clk_core`` sits on the M6 track at y = 128.4 µm, next to the centre of the
+spine band that both revisions share (98.8 to 158.11 µm). The west pins cannot
+move between revisions, so the clock pin cannot sit on each revision's own
+spine centre line (130.8 µm and 126.11 µm). The AXI pins use every second track on M4 and M6, and the resets
 and ``clk_ring`` sit at the south end of the band.
 
 Three placement regions hold cells that the data flow fixes to one place. The
@@ -1165,18 +1159,18 @@ top-port-hold, not yet the layout of record).
 Strip revision
 --------------
 
-The strip revision takes 9.3 µm, one tenth of a base slice's height, from the
-north of the block. Each slice's slot loses 4.65 µm at the edge away from the
-spine, and the snapped slice outline loses 17 rows (4.59 µm). The slice keeps
+The strip revision takes 9.38 µm, one tenth of a base slice's height, from
+the north of the block. Each slice's slot loses 4.69 µm at the edge away from
+the spine, and the snapped slice outline loses 17 rows (4.59 µm). The slice keeps
 its width, its macros and its spine-edge pins. RTL and netlist are the same in
 both revisions, and placement, clock tree and routing are redone.
 
 The following items move in the strip revision:
 
-* the north edge moves 9.3 µm south, and the north pins move with it while
+* the north edge moves 9.38 µm south, and the north pins move with it while
   keeping their order and x position,
-* the spine, with the top's cells, moves 4.65 µm south, and both rows keep
-  their spine edges against it, so the north row moves 4.65 µm south and the
+* the spine, with the top's cells, moves 4.69 µm south, and both rows keep
+  their spine edges against it, so the north row moves 4.69 µm south and the
   south row's slot keeps its south edge at 5.0 µm,
 * within each slice, the SRAM row moves 4.608 µm toward the spine.
 

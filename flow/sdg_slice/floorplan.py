@@ -22,13 +22,13 @@ MACRO_X_GRID   = 0.108      # placement sites and M3 tracks both divide it
 # at RTL freeze)
 # ---------------------------------------------------------------------------
 
-HEIGHT         = {"base": 93.0, "strip": 88.35}
+HEIGHT         = {"base": 93.8, "strip": 89.11}
 
 # Die and core coincide: the width snaps down to whole sites, the height up to
 # whole rows, so that snapping never takes the strip slice above its planned
 # utilization
-SITES          = math.floor(148.8 / SITE_WIDTH + 1e-9)
-SLICE_WIDTH    = SITES * SITE_WIDTH            # 148.770 um
+SITES          = math.floor(150.1 / SITE_WIDTH + 1e-9)
+SLICE_WIDTH    = SITES * SITE_WIDTH            # 150.066 um
 
 # ---------------------------------------------------------------------------
 # SRAM row: eight macros, four facing pairs, pins on the macro's west edge in R0

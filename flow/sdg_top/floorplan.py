@@ -11,14 +11,14 @@ import os
 # ----------------------------------------------------------------------------
 # Planned slice size (specification, outline at RTL freeze); the slice's own
 # outline snaps to its rows and sites and is read from its abstract
-SLICE_WIDTH  = 148.8
-SLICE_HEIGHT = {"base": 93.0, "strip": 88.35}
+SLICE_WIDTH  = 150.1
+SLICE_HEIGHT = {"base": 93.8, "strip": 89.11}
 SPINE_HEIGHT = 64.0
 CHANNEL      = 8.0
 COLUMNS      = 4
 MARGIN_X     = 5.1
 MARGIN_Y     = 5.0
-DIE          = {"base": (629.4, 260.0), "strip": (629.4, 250.7)}
+DIE          = {"base": (634.6, 261.6), "strip": (634.6, 252.22)}
 
 SITE_WIDTH   = 0.054
 ROW_HEIGHT   = 0.270
