@@ -88,12 +88,15 @@ gather register missed setup by 215 ps); and a reset value for `sb_token_err`
 (Floorplan, Outline at RTL freeze; Merge, gather and draw fence; Bucket walker
 and record parser) gives the reasons. The routed top of record was made from
 the RTL before these changes. The routed base slice of the first pass
-counted 6,306.9 um² (standard cells 4,348.6, taps 85.7, SRAMs 1,872.6), and 48%
-after the strip then gives a slice of 148.8 x 93.0 um (base) and 148.8 x 88.35 um
-(strip), and a die of 629.4 x 260.0 um (base) and 629.4 x 250.7 um (strip). The
-derivation is in the specification (Floorplan, Outline at RTL freeze). The layout
-runs of this pass use that outline, snapped to 148.770 x 93.150 um and
-148.770 x 88.560 um.
+counted 6,306.9 um², which gave the outline that the runs of this pass use
+(148.770 x 93.150 um snapped, die 629.4 x 260.0 um). The signed-off base slice
+(run slice-route-edge) counts 6,418.2 um² (standard cells 4,458.3, taps 87.3,
+SRAMs 1,872.6) with its larger hold repair, and 48% after the strip then gives
+a slice of 150.1 x 93.8 um (base) and 150.1 x 89.11 um (strip), snapped to
+150.066 x 93.960 um and 150.066 x 89.370 um, and a die of 634.6 x 261.6 um
+(base) and 634.6 x 252.22 um (strip). The derivation is in the specification
+(Floorplan, Outline at RTL freeze). The flow uses this outline from commit
+b93cbff on; no layout run on it has finished yet.
 
 ## Open items
 
