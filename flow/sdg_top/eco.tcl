@@ -102,14 +102,6 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
-# Each load of a forked input port first gets delay cells of its own, as
-# after the tree: the routed top's last hold miss was such a load (axi_rdata
-# into the capture's beat register, -11.8 ps in run top-trunk-eco)
-if {[info exists ::env(PORT_HOLD_TCL)]} {
-  source $::env(PORT_HOLD_TCL)
-  port_hold $::env(HOLD_SLACK_MARGIN) $::env(PORT_HOLD_SETUP_MARGIN) $::env(PORT_HOLD_CELLS)
-  eco_figures "after port hold"
-}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 90
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
