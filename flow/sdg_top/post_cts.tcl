@@ -13,6 +13,66 @@ if {[info exists ::slice_clock_detached]} {
   slice_clock_attach clk_core clk_core {slow fast}
 }
 
+# Lockup latches off the tree's leaves
+# ----------------------------------------------------------------------------
+# The tree builder left some lockup latches on upper nets of the register
+# tree, with up to 228 ps of clock slew at the slow corner (run top-trunk).
+# Each latch clocked from the root's tree moves to its nearest leaf.
+proc lockup_ungated {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach port [$net getBTerms] {
+      if {[$port getName] eq $root} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc lockup_leaves {root} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*_${root}_regs" [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend leaves [list $net $x $y]
+      }
+    }
+  }
+  if {![llength $leaves]} { error "lockup_leaves: no leaf nets of ${root}_regs" }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match "scan_lockup_*" [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {[string match "*leaf_*" [$net getName]] || ![lockup_ungated $net $root]} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    $clock disconnect
+    $clock connect $best
+    incr moved
+    puts [format "lockup_leaves: %s from %s to %s, %.1f um away" [$inst getName] [$net getName] \
+      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  puts "lockup_leaves: $moved latches moved"
+}
+lockup_leaves clk_core
+
 if {[info exists ::env(PORT_HOLD_TCL)]} {
   source $::env(PORT_HOLD_TCL)
 }

@@ -116,6 +116,21 @@ proc beside_pin {slice pin_name} {
   return [list $x [expr {$y + $step}]]
 }
 
+# In the spine at the mouth of the channel that leads to a south-edge port.
+# There the latch shares a leaf of the tree with the spine's registers; at
+# the port, 95 um from the spine, its leaf came 92 ps after the registers'
+# mean at the slow corner (run top-trunk).
+proc spine_mouth {port_name slices} {
+  set x [lindex [scan_centre [[ord::get_db_block] findBTerm $port_name]] 0]
+  dict for {number slice} $slices {
+    if {[$slice getOrient] eq "MX"} {
+      set edge [[$slice getBBox] yMax]
+      break
+    }
+  }
+  return [list $x [expr {$edge + [ord::microns_to_dbu 2.5]}]]
+}
+
 proc drive_slice_pin {slice pin_name net} {
   set iterm [$slice findITerm $pin_name]
   if {$iterm eq "NULL"} { error "scan_stitch: [$slice getName] has no pin $pin_name" }
@@ -225,11 +240,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set net [slice_pin_net $slice "scan_out\[$slice_chain\]"]
     set clock_net $slice_clock
   }
-  # The last latch sits at the scan output and takes the root clock: it
-  # launches on the falling edge, so the wire from the slice is timed ahead
-  # of it and only a short one behind it.
+  # The last latch takes the root clock and launches on the falling edge.
+  # The wire to the port follows it, which the shift budget allows.
   set net [lockup_latch scan_lockup_${chain}_$latches $net $root_clock \
-    [scan_centre [$block findBTerm $out_port]]]
+    [spine_mouth $out_port $slices]]
   incr latches
   scan_chain_end $out_port $net
 
