@@ -40,7 +40,9 @@ verdict() {
 # Layouts: the slice, its views, then the top, for each revision
 # ============================================================================
 
+# The top's synthesis and floorplan read the placed slice's views
 for revision in $REVISIONS; do
+    step "slice_placed_$revision" make slice-views-placed REVISION="$revision" SLICE_THREADS="$SLICE_THREADS"
     step "slice_$revision" make slice-views REVISION="$revision" SLICE_THREADS="$SLICE_THREADS"
 done
 for revision in $REVISIONS; do
