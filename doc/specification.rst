@@ -1236,11 +1236,22 @@ hop out of such a branch. After the tree, each gate whose registers lead by
 ``BUFx4_ASAP7_75t_R`` ahead of its clock pin. The chain length leaves the
 smaller residual lead over the two corners.
 
-The last lockup latch of each core scan chain stands at the chain's scan
-output and is clocked from the root of ``clk_core``. It passes the bit on the
-falling edge, so the long wire from the slice is timed ahead of it and only a
-short one behind it. In run top-cts-base, with the latch beside the slice's
-pin, ``scan_out[5]`` missed its 100 ps functional budget by 114 ps.
+The last lockup latch of each core scan chain is clocked from the root of
+``clk_core`` and passes the bit on the falling edge, half a period after the
+registers launch. It stands in the spine at the mouth of the channel that
+leads to the chain's scan output, and the wire to the south-edge port
+follows it. At the port itself, 95 µm from the spine, the tree gave the
+latches a leaf of their own that came 92 to 102 ps after the registers' mean
+at the slow corner (run top-trunk), which broke the 46.9 ps limit on the port
+registers' clock spread. In run top-cts-base a chain that ended in a slice,
+with no latch, missed the 100 ps functional budget of ``scan_out[5]`` by
+114 ps. The half period that the latch adds is expected to cover the wire
+down the channel, and no routed run has yet measured it.
+
+Lockup latches inside a chain are clocked like the element ahead of them.
+After the tree, a latch that the tree builder left on an upper net of the
+register tree moves to the nearest leaf, since such nets reached 222 ps of
+clock slew at the typical corner against 60 ps (run top-trunk).
 
 The two clocks are asynchronous. Paths between them pass only through
 ``sdg_sync``, and the data that they carry is held stable by the four-phase

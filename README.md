@@ -9,7 +9,7 @@ of eight state slices, and the changed registers leave on a four-lane,
 credit-flowed state bus. The block is built in ASAP7 at 1.066 GHz (0.938 ns) as a
 top level `sdg_top` over eight copies of the hardened slice `sdg_slice`, each with
 eight 64x64 two-port SRAMs, in two revisions: `base` and `strip` (the north edge
-cedes 9.3 um to the binning unit).
+cedes 9.38 um to the binning unit).
 
 ![State slice, base revision, routed and signed off (run slice-route-edge): eight SRAMs on the north edge, pins on the spine edge (south)](runs/images/sdg_slice_base_edge_routed.png)
 
