@@ -27,8 +27,10 @@ export HOLD_SLACK_MARGIN      = 15
 # Routing and antennas
 # ============================================================================
 
-# Supply via stacks beside the spine-edge pins go before routing
-export PRE_GLOBAL_ROUTE_TCL   = flow/sdg_slice/pin_clearance.tcl
+# Supply via stacks beside the spine-edge pins go before routing, and the
+# repair in global routing keeps a slew margin, in percent
+export PRE_GLOBAL_ROUTE_TCL   = flow/sdg_slice/pre_global_route.tcl
+export GRT_SLEW_MARGIN        = 20
 
 # Violations that the router cannot clear stop it here, not after 64 passes
 export DETAILED_ROUTE_END_ITERATION = 30

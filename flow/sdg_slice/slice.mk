@@ -36,7 +36,7 @@ SLICE_PLACE_IN       = flow/sdg_slice/post_global_place.tcl flow/common/scan.tcl
 SLICE_ROUTE_CONFIG   = flow/sdg_slice/route.mk
 SLICE_CTS_IN         = $(SLICE_ROUTE_CONFIG) flow/sdg_slice/pre_cts.tcl flow/common/sram_clock.tcl \
                        flow/common/post_cts.tcl $(SLICE_SDC)
-SLICE_ROUTE_IN       = $(SLICE_ROUTE_CONFIG) flow/sdg_slice/pin_clearance.tcl
+SLICE_ROUTE_IN       = $(SLICE_ROUTE_CONFIG) flow/sdg_slice/pre_global_route.tcl flow/sdg_slice/pin_clearance.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-placed-report slice-cts slice-route slice-final \
         slice-views-placed slice-views slice-check slice-image
