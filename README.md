@@ -13,30 +13,38 @@ cedes 9.38 um to the binning unit).
 
 ![State slice, base revision, routed and signed off (run slice-route-edge): eight SRAMs on the north edge, pins on the spine edge (south)](runs/images/sdg_slice_base_edge_routed.png)
 
-![Top, base revision, routed (run top-port-hold): eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_routed.png)
+![Top, base revision, routed after the ECO (run top-trunk-eco2): eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_trunk_eco2_routed.png)
 
 ## Status
 
 The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
 `29698e1`). The base slice is signed off: run slice-route-edge (flow of
 commit `858b3fc`) ends in SIGNOFF PASS with 27 checks passed and nothing
-pending. Its 15 ps hold margin costs area, and the project's level check
-fails on the slice's utilization (46.3% against 45.6%), listed in
-`signoff/pending`. The top is routed to GDS
-from the RTL before freeze (run top-port-hold, the layout of record) and its
-full sign-off run in both modes ended in SIGNOFF FAIL: timing (setup, hold,
-slew, port clock spread) and the static IR drop are open, and the levels
-check fails because the slice's sign-off report predates the RTL changes at
-freeze. Those misses are listed in `signoff/pending`, as are routed flat
-timing and the slow-corner clock across the levels. The top's scan chains
-flush through the routed netlists. The top is not signed off. Its latest
-layout, the frozen RTL with the slices' clock trunk after the ECO stage (run
-top-trunk-eco), routes clean, but its flow report reads -286.7 ps of setup
-from a repair fault that is now fixed and not yet rerun; no sign-off run has
-read it. Figures come from
-runs on the RTL, constraints and flow of commit `3165a31` (top-port-hold, with
-`TOP_PORT_HOLD = 1`), `d814df9` (top-trunk), `bf82360` (slice-route-grid) and
-`858b3fc` (slice-route-edge), each named in the table; the run records in `runs/` give their report lines.
+pending. Its 15 ps hold margin costs area, so on the outline of the first
+full pass the project's level check fails on the slice's utilization
+(46.3% against 45.6%). The outline is derived again from that slice's area
+(commit `b93cbff`): 150.1 x 93.8 um base, die 634.6 x 261.6 um. A clean
+`make signoff REVISIONS=base` on it (run clean-base) routed the slice clean
+at 45.5% of the new outline, where its sign-off run failed only on slew, and
+took the top to detailed routing; with a slew margin added to the slice's
+repair it was started again, and it goes on in the next session (see Open
+items).
+
+The top's layout of record is now run top-trunk-eco2: the frozen RTL with
+the slices' clock trunk (run top-trunk), then the ECO stage, whose repairs
+run on global-route parasitics since commit `4b45dbe`. It is on the outline
+of the first full pass. Its full sign-off run in both modes ends in SIGNOFF
+FAIL: setup -46.3 ps at the slow corner on 57 endpoints (-222.0 ps on 1,339
+in run top-port-hold), hold -17.8 ps at the fast corner on 85 endpoints,
+66 slew pins over, the port registers' clock spread 101.6 ps against
+46.9 ps, 13 clock pins over the clock slew limit (all scan lockup latches,
+fixed in the flow since commit `38bdc1d`, not in this layout), and static IR
+drop 2.76% against 2.5%. Each miss is a row in `signoff/pending`. The top's
+scan chains flush through its routed netlist. The top is not signed off.
+Figures come from runs on the RTL, constraints and flow of commit `3165a31`
+(top-port-hold), `d814df9` (top-trunk), `38bdc1d` (top-trunk-eco2),
+`bf82360` (slice-route-grid) and `858b3fc` (slice-route-edge), each named
+in the table; the run records in `runs/` give their report lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,27 +59,27 @@ runs on the RTL, constraints and flow of commit `3165a31` (top-port-hold, with
 | Slice static IR drop | 0.5% | 0.43% VDD, 0.45% VSS (0.72% VDD at a pin-edge buffer before the edge rows were kept clear) | slice-route-edge, slice-route-grid |
 | Slice power, workload | stated | 71.3 mW | slice-route-edge |
 | Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 31,116 routed | slice-route-edge |
-| Slice utilization | 45.6% base, 48% after the strip | 46.3% routed base (fails: the 15 ps hold margin's buffers), 45.0% placed strip | slice-route-edge, strip-place-freeze |
+| Slice utilization | 45.6% base, 48% after the strip | 46.3% routed base on the first outline (fails: the 15 ps hold margin's buffers); 45.5% routed base on the outline derived from it, not signed off; 45.0% placed strip | slice-route-edge, clean-base, strip-place-freeze |
 | Slice scan flush | every chain | 4 chains of 1,354 and 1,355, pass on the routed slice | `make scan-flush` |
-| SLVT share | at most 25% | slice 12.8%, top 6.4% (routed) | slice-route-edge, top-port-hold (`make level-checks`) |
+| SLVT share | at most 25% | slice 12.8%, top 12.2% (routed) | slice-route-edge, top-trunk-eco2 (`make level-checks`) |
 | Channels, pin sides, macro orientation | 10 um, spine edge, MX south row, FN/N pairs | pass | `make level-checks` |
 | Four-state simulation after reset | no unknown control output | pass (3,000 core samples) | RTL at freeze (`make four-state`) |
 | Top's own cells (plan 34,000) | 1.5 x 32,000 | 40,516 synthesized, 45,608 placed at RTL freeze (38,578 synthesized before) | top-trunk |
 | Top placement, slow / fast, ideal clocks | 0 ps | setup -0.8 ps / hold +5.9 ps at RTL freeze (-8.2 ps / +8.8 ps before) | top-trunk, top-route-base |
-| Top sign-off checks | SIGNOFF PASS | FAIL: 24 passed; slack, electrical, clocks and ir open (pending); levels fails on the slice's report from before freeze; drc passes on 328 sampled windows of 1,638 | top-port-hold |
-| Top setup / hold, func, sign-off extraction | 0 ps | SS -222.0 ps (1,339 endpoints, `axi_rvalid` into the bitmap gate's enable, off the port since freeze) / SS -30.8 ps, FF -14.7 ps (263 and 66 endpoints) | top-port-hold (sign-off `slack`) |
-| Top slew | 320 ps | 238 pins over at SS, 492.6 ps worst (a slot gate's enable, scan enables of the capture's beat registers) | top-port-hold (sign-off `electrical`) |
-| Top port registers' clock spread | 46.9 ps | 89.6 ps at SS, led by the scan lockup latches | top-port-hold (sign-off `clocks`) |
-| Top static IR drop | 2.5% | 2.75% VDD, 2.51% VSS, inside slices | top-port-hold (sign-off `ir`) |
+| Top sign-off checks | SIGNOFF PASS | FAIL: SIGNOFF_COUNTS | top-trunk-eco2 |
+| Top setup / hold, func, sign-off extraction | 0 ps | SS -46.3 ps (57 endpoints, `axi_rdata` into the capture's beat register) / FF -17.8 ps, TT -3.1 ps (85 and 3 endpoints); -222.0 ps / -30.8 ps in top-port-hold | top-trunk-eco2 (sign-off `slack`) |
+| Top slew | 320 ps | 66 pins over at SS, 375.9 ps worst (238 and 492.6 ps in top-port-hold) | top-trunk-eco2 (sign-off `electrical`) |
+| Top port registers' clock spread | 46.9 ps | 101.6 ps at SS, 19 of 1,483 over, led by the scan output lockup latches (placed in the spine since commit `38bdc1d`, at the mean after the tree in clean-base) | top-trunk-eco2 (sign-off `clocks`) |
+| Top static IR drop | 2.5% | 2.76% VDD, 2.52% VSS, at the slices | top-trunk-eco2 (sign-off `ir`) |
 | Top power | stated | 598.2 mW (the eight slices at 71.13 mW each from their own run) | top-port-hold (sign-off `power`) |
-| Top detailed route | no violations | 0 after eight passes (27,825 after the first) | top-port-hold |
+| Top detailed route | no violations | 0 after eight passes of the ECO's full route (27,629 after the first) | top-trunk-eco2 |
 | Top global route | no overflow | 0 at the placement's 15% reduction | top-port-hold, top-trunk |
 | Top with the slices' clock trunk, RTL at freeze (flow's reports) | 0 ps | global route -90.5 ps, TNS -9.6 ns, hold -24.1 ps; routed, final report -104.3 ps, TNS -11.1 ns, hold -23.5 ps (top-port-hold: -214.7 ps, -57.1 ns); no sign-off run | top-trunk |
-| Top ECO on run top-trunk, full route (flow's final report) | 0 ps | setup -286.7 ps (a hold cell as a wire repeater), TNS -8.2 ns, hold -11.8 ps, 149 slew violations; routed clean; no sign-off run | top-trunk-eco |
+| Top ECO on run top-trunk, full route (flow's final report) | 0 ps | setup -35.7 ps, TNS -0.24 ns, hold -23.4 ps, 66 slew violations (-286.7 ps, -8.2 ns, -11.8 ps, 149 in top-trunk-eco) | top-trunk-eco2 |
 | Top crossings | every crossing listed | 7 of 7 | top-port-hold (sign-off `crossings`) |
-| Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the routed netlists | top-port-hold (`make scan-flush-top`) |
-| Flat timing, routed (sign-off extraction) | 0 ps | func setup -225.8 ps (slow, 1,431 endpoints), hold -28.8 ps (slow) and -32.8 ps (fast, 565 endpoints); shift meets setup, hold -4.5 ps (fast, 2 endpoints) | top-port-hold (`make flat-timing`) |
-| Slice clock against the top's registers | within 46.9 ps | slow -68.2 ps on `u_slice2` (fails), fast +44.6 ps | top-port-hold with the slice views of slice-route-edge (`make level-checks`) |
+| Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the routed netlists | top-trunk-eco2 (`make scan-flush-top`) |
+| Flat timing, routed (sign-off extraction) | 0 ps | func setup -106.4 ps (slow, 28 endpoints, the parser into `u_slice7`), hold -9.8 ps (slow) and -32.0 ps (fast, 321 endpoints); shift meets setup, hold -25.7 ps (fast, 8 endpoints) | top-trunk-eco2 (`make flat-timing`) |
+| Slice clock against the top's registers | within 46.9 ps | slow -47.9 ps on `u_slice1` (fails), fast -27.1 ps | top-trunk-eco2 with the slice views of slice-route-edge (`make level-checks` at `73dfff9`) |
 | Pin comparison between revisions | no difference on kept edges | clean at placement | top-place-strip |
 
 ## RTL freeze
@@ -100,41 +108,41 @@ b93cbff on; no layout run on it has finished yet.
 
 ## Open items
 
-- Top sign-off (run top-port-hold, the layout of record, SIGNOFF FAIL): setup
-  -222.0 ps at the slow corner on 1,339 endpoints, led by `axi_rvalid` into
-  the parser's bitmap gate enable, which the RTL at freeze no longer has;
-  hold -30.8 ps (slice packet data into the merge slots) and -14.7 ps at the
-  fast corner; 238 pins over the 320 ps slew limit (a slot gate's enable, the
-  scan enables of the capture's beat registers); the port registers' clock
-  spread 89.6 ps against 46.9 ps, led by the scan lockup latches at the
-  chains' outputs; static IR drop 2.75% against 2.5% inside the slices; the
-  levels check, since the slice's report predates the RTL changes at freeze.
-  DRC passes on the 328 windows that the check sampled of the die's 1,638.
-  Each miss is a row in `signoff/pending`.
-- The routed top of record predates RTL freeze. Run top-trunk takes the
-  frozen RTL with the slices' clock trunk to GDS: the flow's final report
-  reads -104.3 ps and -11.1 ns (top-port-hold: -214.7 ps and -57.1 ns), hold
-  -23.5 ps, led by the merge queues into the gather register, whose gated
-  clock still arrives 81 ps early. Its ECO ran (run top-trunk-eco, next
-  item); the ECO again with the corrected script and a sign-off run are the
-  next steps, and until then it is not the layout of record.
-- The ECO stage on the routed top (`make top-eco`: `flow/sdg_top/eco.tcl`
-  for the repairs, `flow/sdg_top/eco_route.tcl` for the routing) is now part
-  of `make signoff`, and the sign-off configuration and the project's checks
-  read its layout (`REVISION_eco`). On run top-trunk its repairs took slew
-  violations from 422 to 13 and setup from -104.3 to 0.0 ps by estimate, hold
-  from -39.2 to -18.1 ps (run top-trunk-eco). Routed incrementally it stopped
-  three times on DRT-1231 at scan pins of untouched registers; the stage
-  names the pin and runs again, but a stop can come in any pass, so it now
-  routes the whole top again from the repaired global routes
-  (`ECO_FULL_ROUTE = 1`). So run, it routed clean in 12 passes (2 h 24 min
-  at 12 threads). The flow's final report then read TNS -8.2 ns (-11.1 ns
-  before), hold -11.8 ps (-23.5 ps) and 149 slew violations (422), but setup
-  -286.7 ps (-104.3 ps): the slew repair had used a hold delay cell
-  (HB1xp67) as a long wire's repeater into `u_slice7`, since the script
-  released the hold delay cells before it, and the repairs judge new nets
-  without parasitics. The script now releases them for the hold repair
-  alone; that has not been run. No sign-off run has read this layout.
+- The clean `make signoff REVISIONS=base` on the outline from the signed-off
+  slice (run clean-base) is in progress. On commit `478d075` the slice took
+  1 h 53 min from synthesis to its views on a shared machine (detailed
+  routing 71 min at 8 threads, clean), at 45.5% of the new outline
+  (6,413.9 um2 on 150.066 x 93.960 um). A sign-off run of that slice passed
+  slack at every corner but failed slew: 79 pins over the 320 ps limit at
+  the fast corner (355.6 ps worst), on three fanout nets of 35 to 72 loads.
+  The top meanwhile reached detailed routing (global route -78.1 ps, TNS
+  -1.7 ns, hold -37.5 ps, 125 slew pins, against -90.5 ps and -9.6 ns in run
+  top-trunk), with its scan output latches at the registers' mean after the
+  tree. Global-route repair in the slice now keeps a 20% slew margin (commit
+  `a06e905`), and the run was started again on that commit: the slice from
+  its clock tree stage, the top from its clock tree stage. Its routing, ECO
+  stage, sign-off runs and the project's checks are still to run; the stage
+  stamps let it go on from the stage it was in. The bump file
+  `signoff/sdg_top_power_base.toml` is still that of the first outline and
+  must be written again from the new floorplan (`make top-bumps`) before the
+  top's sign-off run.
+- Top sign-off (run top-trunk-eco2, the layout of record, SIGNOFF FAIL):
+  setup -46.3 ps at the slow corner on 57 endpoints, led by `axi_rdata` into
+  the capture's beat register through its port hold delay cells; hold
+  -17.8 ps at the fast corner on 85 endpoints (`axi_rlast` into
+  `u_capture.first_beat`); 66 pins over the 320 ps slew limit; the port
+  registers' clock spread 101.6 ps against 46.9 ps and 13 clock pins over
+  the 60 ps clock slew, all at scan lockup latches; static IR drop 2.76%
+  against 2.5% at the slices `u_slice2` and `u_slice0`. Each miss is a row
+  in `signoff/pending`.
+- The ECO stage (`make top-eco`) repairs on global-route parasitics with a
+  15 ps setup and a 10% slew margin, and routes every signal net again. On
+  run top-trunk it took the flow's final report from -104.3 ps, TNS -11.1 ns
+  and 422 slew pins to -35.7 ps, -0.24 ns and 66 (run top-trunk-eco2). Its
+  hold repair inserted no delay cell after the setup repair (1,751 endpoints
+  below the 10 ps margin); the same command on the unrepaired database did,
+  and the cause is open. Per-load port hold inside the ECO stopped with
+  GRT-0013 and is not used there.
 - Top hold at the ports: every input's minimum delay counts from one
   register's early clock arrival, so with the 5% derates most port-to-register
   paths need hold delay. With `TOP_PORT_HOLD = 1` (the default since run
@@ -146,33 +154,32 @@ b93cbff on; no layout run on it has finished yet.
   global-route repair would buffer (-90.5 ps at global route).
 - The repair log's "Inserted N hold buffers" counts its last pass only; the
   figures of 682 and 96 hold buffers in earlier records were read from it.
-- Clock across the levels: on the routed top at the slow corner `u_slice2`
-  runs 68.2 ps ahead of the top's register mean, against 46.9 ps (run
-  top-port-hold's layout with the views of run slice-route-edge, `make
-  level-checks`; 70.5 ps with the views of run slice-route-grid); the fast
-  corner passes at 44.6 ps. The
-  trunk of run top-trunk brings the slices within 1 ps (slow) and 9 ps (fast)
-  of the mean after the tree, by placement estimates.
+- Clock across the levels: on the routed top of run top-trunk-eco2 at the
+  slow corner `u_slice1` reaches its registers 47.9 ps before the top's
+  register mean (558.6 ps), against 46.9 ps (`make level-checks` at commit
+  `73dfff9`, whose plan is that layout's outline, with the views of run
+  slice-route-edge); the fast corner passes at 27.1 ps. The top's delay
+  chain ahead of its tree was set from the views of run slice-route-grid.
+  In run clean-base, set from its own slice's views, the slices sit 3.2 ps
+  (slow) and 13.2 ps (fast) after the mean by placement estimates after the
+  tree.
 - Slice utilization: the signed-off slice (run slice-route-edge) fills
-  46.3% of the base outline against the 45.6% that 48% after the strip
-  gives (`make level-checks` fails). Its hold repair works to a 15 ps
-  margin, which fixed the two endpoints that missed by 1.7 ps in run
-  slice-route-grid but took 3,277 hold buffers after the tree against 1,851
-  at 10 ps. The outline derived at RTL freeze from the first pass's area is
-  then too small by about 1.3 um in width and 0.8 um in height per slice
-  (specification, Floorplan, Outline at RTL freeze); deriving it again, or a
-  hold repair with fewer buffers, is open. The strip slice has not been laid
-  out with this change.
+  46.3% of the first outline against the 45.6% that 48% after the strip
+  gives, because its 15 ps hold margin took 3,277 hold buffers after the
+  tree against 1,851 at 10 ps. The outline is derived again from that area
+  (commit `b93cbff`, specification, Floorplan, Outline at RTL freeze); the
+  slice of run clean-base filled 45.5% of it before the slew margin was
+  added, which adds buffers; the rerun's figure is not yet known. The strip
+  slice has not been laid out on it.
 - The slice's remaining mutant survivor (rank stage, `present`) changes only
   packet lanes that are not valid, which the interface leaves undefined.
 - `sdg_burst_queue` and `sdg_draw_queue` repeat the same FIFO body.
 - The strip revision was taken to placement only (strip-place-freeze).
-- `make signoff` was not run end to end. Its parts were run by stages: the
-  slice from floorplan to views takes about 2 h on a shared machine
-  (detailed routing 77 min at 8 threads in run slice-route-edge) and its
-  sign-off run 20 to 31 min; the top from synthesis to global route about
-  1 h 15 min, detailed routing 2 h 36 min at 12 threads (run top-trunk), the
-  ECO stage's repairs 13 min and its full route about as long again, and its
+- `make signoff` has not yet run to its end. Run clean-base is its first
+  run from a clean checkout (base revision only), and its stages so far are
+  timed in that item above. Earlier runs by stage: the top's detailed
+  routing 2 h 36 min at 12 threads (run top-trunk), the ECO stage's repairs
+  25 min and its full route 2 h 17 min (run top-trunk-eco2), and a top
   sign-off run 1 h 40 min to 2 h 20 min (drc most of it). Both revisions take
   twice that, more than one working session; the stages' content stamps let
   a stopped `make signoff` go on from the stage it was in.
