@@ -41,7 +41,7 @@ top-trunk           sdg_top    base      GDS         -104.3    -11,053   -23.5  
 slice-route-grid    sdg_slice  base      GDS         +25.8     0         -1.7       0                       clean       4,344
 top-trunk-eco       sdg_top    base      GDS         -286.7    -8,168    -11.8      0                       0 (11)      8,777 flow
 slice-route-edge    sdg_slice  base      GDS         +16.7     0         +9.6       0                       clean       4,458
-top-trunk-eco2      sdg_top    base      GDS         -46.3     -682      -17.8      not counted (GRT-0115)  DRC_FIG     8,750 flow
+top-trunk-eco2      sdg_top    base      GDS         -46.3     -682      -17.8      not counted (GRT-0115)  not read    8,750 flow
 clean-base (slice)  sdg_slice  base      GDS         +25.9     0         not read   0                       0 (last)    4,450
 clean-base (top)    sdg_top    base      global rt.  -78.1     -1,730    -37.5      0                       running     not read
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

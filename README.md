@@ -66,7 +66,7 @@ in the table; the run records in `runs/` give their report lines.
 | Four-state simulation after reset | no unknown control output | pass (3,000 core samples) | RTL at freeze (`make four-state`) |
 | Top's own cells (plan 34,000) | 1.5 x 32,000 | 40,516 synthesized, 45,608 placed at RTL freeze (38,578 synthesized before) | top-trunk |
 | Top placement, slow / fast, ideal clocks | 0 ps | setup -0.8 ps / hold +5.9 ps at RTL freeze (-8.2 ps / +8.8 ps before) | top-trunk, top-route-base |
-| Top sign-off checks | SIGNOFF PASS | FAIL: SIGNOFF_COUNTS | top-trunk-eco2 |
+| Top sign-off checks | SIGNOFF PASS | FAIL: slack, electrical, clocks and ir open (pending); drc still running at this commit | top-trunk-eco2 |
 | Top setup / hold, func, sign-off extraction | 0 ps | SS -46.3 ps (57 endpoints, `axi_rdata` into the capture's beat register) / FF -17.8 ps, TT -3.1 ps (85 and 3 endpoints); -222.0 ps / -30.8 ps in top-port-hold | top-trunk-eco2 (sign-off `slack`) |
 | Top slew | 320 ps | 66 pins over at SS, 375.9 ps worst (238 and 492.6 ps in top-port-hold) | top-trunk-eco2 (sign-off `electrical`) |
 | Top port registers' clock spread | 46.9 ps | 101.6 ps at SS, 19 of 1,483 over, led by the scan output lockup latches (placed in the spine since commit `38bdc1d`, at the mean after the tree in clean-base) | top-trunk-eco2 (sign-off `clocks`) |
