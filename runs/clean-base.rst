@@ -62,9 +62,9 @@ Global-route repair had left them under the limit with no margin. The
 slice's global-route repair now keeps a 20% slew margin (commit
 ``a06e905``, ``GRT_SLEW_MARGIN``), and ``make signoff`` was started again
 on that commit, from the slice's clock tree stage, whose inputs changed.
-The checks of that sign-off run that had not finished when the run was
-restarted (IR drop, DRC, bench, coverage, mutants, gate simulation) are not
-reported here.
+Every other check of that run passed (``SIGNOFF FAIL sdg_slice-base (not
+signed off): 26 passed; failed: electrical``), among them setup at +15.3 ps
+and hold at +9.4 ps, IR drop, DRC and LVS.
 
 Top
 ===

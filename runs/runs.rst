@@ -10,10 +10,11 @@ placed database, routed rows the sign-off command's extraction. Overflow is the
 placer's estimate for a placed slice and global routing otherwise.
 A DRC figure followed by (n) counts the detailed router's violations after
 its pass n, and "left" those at a stopped route. Runs top-trunk and top-trunk-eco have no sign-off run: their WNS,
-TNS and hold are the flow's final report, as are those of run clean-base so far.
+TNS and hold are the flow's final report, as are those of the top in run
+clean-base; its slice row is the sign-off run's.
 The ECO's global route of run top-trunk-eco2 allowed congestion without
-counting it, and its full detailed route cleared it. The DRC of runs top-route-hb and
-top-port-hold is the sign-off check's, on the 328 windows it sampled of the
+counting it, and its full detailed route cleared it. The DRC of runs top-route-hb,
+top-port-hold and top-trunk-eco2 is the sign-off check's, on the 328 windows it sampled of the
 die's 1,638; their cell area is the top's own cells. A cell area marked
 "flow" is the flow's final report's, taps included. The top's rows before
 routing read the flow's own reports.
@@ -41,7 +42,7 @@ top-trunk           sdg_top    base      GDS         -104.3    -11,053   -23.5  
 slice-route-grid    sdg_slice  base      GDS         +25.8     0         -1.7       0                       clean       4,344
 top-trunk-eco       sdg_top    base      GDS         -286.7    -8,168    -11.8      0                       0 (11)      8,777 flow
 slice-route-edge    sdg_slice  base      GDS         +16.7     0         +9.6       0                       clean       4,458
-top-trunk-eco2      sdg_top    base      GDS         -46.3     -682      -17.8      not counted (GRT-0115)  not read    8,750 flow
-clean-base (slice)  sdg_slice  base      GDS         +25.9     0         not read   0                       0 (last)    4,450
-clean-base (top)    sdg_top    base      global rt.  -78.1     -1,730    -37.5      0                       running     not read
+top-trunk-eco2      sdg_top    base      GDS         -46.3     -682      -17.8      not counted (GRT-0115)  clean       8,750 flow
+clean-base (slice)  sdg_slice  base      GDS         +15.3     0         +9.4       0                       clean       4,450
+clean-base (top)    sdg_top    base      global rt.  -78.1     -1,730    -37.5      0                       stopped     not read
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -117,6 +117,42 @@ corners loaded; not sign-off figures)::
 
    The routed top after the ECO (the flow's final picture, scaled).
 
+Sign-off
+========
+
+``signoff run signoff/sdg_top.toml --record`` on this layout, both modes,
+6 cores, 2 h 8 min (drc most of it)::
+
+  SIGNOFF FAIL sdg_top-base (not signed off): 24 passed; failed: levels; open: ir, slack, clocks, electrical
+  fail setup/func/SS: -0.046321 ns, axi_rdata[21] to u_capture.beat_data[17]$_DFF_P_/D; 57 of 25240 endpoints miss, by 0.6818 ns in all
+  fail hold/func/FF: -0.017757 ns, axi_rlast to u_capture.first_beat$_SDFFE_PN1P_/D; 85 of 25238 endpoints miss
+  fail hold/func/TT: -0.003114 ns, axi_rdata[271] to u_capture.beat_data[203]$_DFF_P_/D; 3 of 25238 endpoints miss
+  fail slew/func/SS: 66 pins over; worst place19362/A 0.3759 ns (at most 0.32)
+  fail port_skew/func/SS/clk_core: 0.10161 ns (at most 0.0469), scan_lockup_1_2/CLK at 0.6602, mean 0.5586; 19 of 1483 port registers over
+  fail slew/func/TT: 222.16 ps (at most 60), scan_lockup_2_1/CLK; 13 of 10502 pins over
+  fail drop/VDD: 2.7554 % (at most 2.5), 19.3 mV at u_slice2 (236.385, 208.824)
+  fail drop/VSS: 2.523 % (at most 2.5), 17.7 mV at u_slice0 (79.569, 208.44)
+  fail pending/*: nothing fails under the pending row sdg_top:levels: remove the row
+
+Setup at the slow corner passes in both other corners, and hold passes at
+the slow corner. DRC passes on the 328 windows that the check sampled, and
+LVS, routing, crossings, equivalence, gate simulation and the bench pass.
+The levels check itself passed: it read the signed-off slice's report,
+made after RTL freeze, so its pending row is removed. The power reads
+599.2 mW. The clock items are those of run top-trunk's tree, which the ECO
+does not touch: the scan lockup latches at the south-edge ports and on upper
+nets of the tree (see run clean-base for the flow's change). The drop is
+read at the slices' centres, and the inner columns read the most
+(``u_slice2`` and ``u_slice3`` 2.76% and 2.66% on VDD, ``u_slice0`` and
+``u_slice1`` 2.09% and 2.02%).
+
+Flat timing (``make flat-timing``, sign-off extraction of both levels) reads
+func setup -106.4 ps at the slow corner on 28 endpoints, from
+``u_parser.grp_valid[7]`` (clocked at 634.0 ps) into ``u_slice7`` (clocked
+at 474.4 ps inside the slice), func hold -9.8 ps (slow) and -32.0 ps (fast,
+321 endpoints), and shift hold -25.7 ps (fast, 8 endpoints); shift setup
+passes.
+
 Project checks
 ==============
 

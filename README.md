@@ -34,17 +34,21 @@ The top's layout of record is now run top-trunk-eco2: the frozen RTL with
 the slices' clock trunk (run top-trunk), then the ECO stage, whose repairs
 run on global-route parasitics since commit `4b45dbe`. It is on the outline
 of the first full pass. Its full sign-off run in both modes ends in SIGNOFF
-FAIL: setup -46.3 ps at the slow corner on 57 endpoints (-222.0 ps on 1,339
+FAIL with 24 checks passed, DRC and LVS among them: setup -46.3 ps at the slow corner on 57 endpoints (-222.0 ps on 1,339
 in run top-port-hold), hold -17.8 ps at the fast corner on 85 endpoints,
 66 slew pins over, the port registers' clock spread 101.6 ps against
 46.9 ps, 13 clock pins over the clock slew limit (all scan lockup latches,
-fixed in the flow since commit `38bdc1d`, not in this layout), and static IR
-drop 2.76% against 2.5%. Each miss is a row in `signoff/pending`. The top's
+which the flow places and clocks differently since commit `38bdc1d`, not in
+this layout and not yet signed off), and static IR
+drop 2.76% against 2.5%. Each miss is a row in `signoff/pending`. The levels
+check, which reads the slice's sign-off report, now passes; it failed in
+that run only because its pending row no longer had a miss, and the row is
+removed. The top's
 scan chains flush through its routed netlist. The top is not signed off.
 Figures come from runs on the RTL, constraints and flow of commit `3165a31`
 (top-port-hold), `d814df9` (top-trunk), `38bdc1d` (top-trunk-eco2),
-`bf82360` (slice-route-grid) and `858b3fc` (slice-route-edge), each named
-in the table; the run records in `runs/` give their report lines.
+`bf82360` (slice-route-grid), `858b3fc` (slice-route-edge) and `478d075`
+(clean-base, before its restart on `a06e905`), each named in the table; the run records in `runs/` give their report lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,17 +70,17 @@ in the table; the run records in `runs/` give their report lines.
 | Four-state simulation after reset | no unknown control output | pass (3,000 core samples) | RTL at freeze (`make four-state`) |
 | Top's own cells (plan 34,000) | 1.5 x 32,000 | 40,516 synthesized, 45,608 placed at RTL freeze (38,578 synthesized before) | top-trunk |
 | Top placement, slow / fast, ideal clocks | 0 ps | setup -0.8 ps / hold +5.9 ps at RTL freeze (-8.2 ps / +8.8 ps before) | top-trunk, top-route-base |
-| Top sign-off checks | SIGNOFF PASS | FAIL: slack, electrical, clocks and ir open (pending); drc still running at this commit | top-trunk-eco2 |
+| Top sign-off checks | SIGNOFF PASS | FAIL: 24 passed; slack, electrical, clocks and ir open (pending); levels failed only because its pending row no longer had a miss (row removed); drc passes on 328 sampled windows of the die | top-trunk-eco2 |
 | Top setup / hold, func, sign-off extraction | 0 ps | SS -46.3 ps (57 endpoints, `axi_rdata` into the capture's beat register) / FF -17.8 ps, TT -3.1 ps (85 and 3 endpoints); -222.0 ps / -30.8 ps in top-port-hold | top-trunk-eco2 (sign-off `slack`) |
 | Top slew | 320 ps | 66 pins over at SS, 375.9 ps worst (238 and 492.6 ps in top-port-hold) | top-trunk-eco2 (sign-off `electrical`) |
 | Top port registers' clock spread | 46.9 ps | 101.6 ps at SS, 19 of 1,483 over, led by the scan output lockup latches (placed in the spine since commit `38bdc1d`, at the mean after the tree in clean-base) | top-trunk-eco2 (sign-off `clocks`) |
 | Top static IR drop | 2.5% | 2.76% VDD, 2.52% VSS, at the slices | top-trunk-eco2 (sign-off `ir`) |
-| Top power | stated | 598.2 mW (the eight slices at 71.13 mW each from their own run) | top-port-hold (sign-off `power`) |
+| Top power | stated | 599.2 mW (the eight slices from their own run) | top-trunk-eco2 (sign-off `power`) |
 | Top detailed route | no violations | 0 after eight passes of the ECO's full route (27,629 after the first) | top-trunk-eco2 |
 | Top global route | no overflow | 0 at the placement's 15% reduction | top-port-hold, top-trunk |
 | Top with the slices' clock trunk, RTL at freeze (flow's reports) | 0 ps | global route -90.5 ps, TNS -9.6 ns, hold -24.1 ps; routed, final report -104.3 ps, TNS -11.1 ns, hold -23.5 ps (top-port-hold: -214.7 ps, -57.1 ns); no sign-off run | top-trunk |
 | Top ECO on run top-trunk, full route (flow's final report) | 0 ps | setup -35.7 ps, TNS -0.24 ns, hold -23.4 ps, 66 slew violations (-286.7 ps, -8.2 ns, -11.8 ps, 149 in top-trunk-eco) | top-trunk-eco2 |
-| Top crossings | every crossing listed | 7 of 7 | top-port-hold (sign-off `crossings`) |
+| Top crossings | every crossing listed | 7 of 7 | top-trunk-eco2 (sign-off `crossings`) |
 | Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the routed netlists | top-trunk-eco2 (`make scan-flush-top`) |
 | Flat timing, routed (sign-off extraction) | 0 ps | func setup -106.4 ps (slow, 28 endpoints, the parser into `u_slice7`), hold -9.8 ps (slow) and -32.0 ps (fast, 321 endpoints); shift meets setup, hold -25.7 ps (fast, 8 endpoints) | top-trunk-eco2 (`make flat-timing`) |
 | Slice clock against the top's registers | within 46.9 ps | slow -47.9 ps on `u_slice1` (fails), fast -27.1 ps | top-trunk-eco2 with the slice views of slice-route-edge (`make level-checks` at `73dfff9`) |
@@ -112,9 +116,10 @@ b93cbff on; no layout run on it has finished yet.
   slice (run clean-base) is in progress. On commit `478d075` the slice took
   1 h 53 min from synthesis to its views on a shared machine (detailed
   routing 71 min at 8 threads, clean), at 45.5% of the new outline
-  (6,413.9 um2 on 150.066 x 93.960 um). A sign-off run of that slice passed
-  slack at every corner but failed slew: 79 pins over the 320 ps limit at
-  the fast corner (355.6 ps worst), on three fanout nets of 35 to 72 loads.
+  (6,413.9 um2 on 150.066 x 93.960 um). A sign-off run of that slice failed
+  only slew (26 checks passed, setup +15.3 ps, hold +9.4 ps): 79 pins over
+  the 320 ps limit at the fast corner (355.6 ps worst), on three fanout nets
+  of 35 to 72 loads.
   The top meanwhile reached detailed routing (global route -78.1 ps, TNS
   -1.7 ns, hold -37.5 ps, 125 slew pins, against -90.5 ps and -9.6 ns in run
   top-trunk), with its scan output latches at the registers' mean after the
