@@ -2,6 +2,15 @@
 # ============================================================================
 # signoff_all.sh : every level to GDS, sign-off runs and own checks
 # ============================================================================
+# Steps that do not read each other's results run side by side, within the
+# machine's 15 cores:
+#
+#   1. the slice to placement and its placed views
+#   2. the slice to GDS and its views   | the top to placement, bump file
+#   3. the top's clock tree to its ECO  | the slice's sign-off run
+#   4. the top's sign-off run           | the project's own checks
+#
+# A revision's steps follow each other; revisions follow each other.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,18 +22,20 @@ TOP_THREADS=${TOP_THREADS:-6}
 TOP_ROUTE_THREADS=${TOP_ROUTE_THREADS:-12}
 LOGS=build/release
 mkdir -p "$LOGS"
-failed=()
+rm -f "$LOGS"/*.failed
 
-# Run one step with its own log and remember a failure
+# Run one step with its own log; a failure leaves NAME.failed, which a step
+# in a background group can leave as well as one in the foreground
 step() {
     local name=$1
     shift
-    echo "== $name: $*"
+    echo "== $(date -u +%H:%M) $name: $*"
     if ! "$@" >"$LOGS/$name.log" 2>&1; then
-        failed+=("$name")
+        touch "$LOGS/$name.failed"
         echo "== $name failed (log: $LOGS/$name.log)"
         tail -n 20 "$LOGS/$name.log"
     fi
+    echo "== $(date -u +%H:%M) $name done"
 }
 
 # A sign-off verdict other than PASS is a failure here
@@ -33,39 +44,47 @@ verdict() {
     shift
     step "$name" "$@"
     grep -h "^SIGNOFF " "$LOGS/$name.log" | tail -n 1
-    grep -q "^SIGNOFF PASS" "$LOGS/$name.log" || [[ " ${failed[*]} " == *" $name "* ]] || failed+=("$name")
+    grep -q "^SIGNOFF PASS" "$LOGS/$name.log" || touch "$LOGS/$name.failed"
 }
 
-# ============================================================================
-# Layouts: the slice, its views, then the top, for each revision
-# ============================================================================
+# The bump file of each revision is generated from the top's floorplan and
+# committed under signoff/; a stale committed file is a failure, and the
+# sign-off run reads the one generated here
+bumps() {
+    local revision=$1
+    step "top_bumps_$revision" make top-bumps REVISION="$revision" TOP_THREADS="$TOP_THREADS"
+    step "top_bumps_committed_$revision" git diff --exit-code -- "signoff/sdg_top_power_$revision.toml"
+}
 
-# The top's synthesis and floorplan read the placed slice's views
 for revision in $REVISIONS; do
+    # 1. The top's synthesis and floorplan read the placed slice's views
     step "slice_placed_$revision" make slice-views-placed REVISION="$revision" SLICE_THREADS="$SLICE_THREADS"
-    step "slice_$revision" make slice-views REVISION="$revision" SLICE_THREADS="$SLICE_THREADS"
-done
-for revision in $REVISIONS; do
-    # The ECO stage on the routed top writes the layout of record
-    # (REVISION_eco), which the sign-off configuration and the checks read
+
+    # 2. The routed slice beside the top's floorplan and placement
+    step "slice_$revision" make slice-views REVISION="$revision" SLICE_THREADS="$SLICE_THREADS" &
+    { step "top_place_$revision" make top-place REVISION="$revision" TOP_THREADS="$TOP_THREADS"
+      bumps "$revision"; } &
+    wait
+
+    # 3. The top from its clock tree, which reads the routed slice's views;
+    # the ECO stage writes the layout of record (REVISION_eco), which the
+    # sign-off configuration and the checks read
     step "top_$revision" make top-eco REVISION="$revision" TOP_THREADS="$TOP_THREADS" \
-        TOP_ROUTE_THREADS="$TOP_ROUTE_THREADS"
-done
+        TOP_ROUTE_THREADS="$TOP_ROUTE_THREADS" &
+    verdict "signoff_slice_$revision" signoff run signoff/sdg_slice.toml -D revision="$revision" &
+    wait
 
-# ============================================================================
-# Sign-off command at each level, then the project's own checks
-# ============================================================================
-
-for revision in $REVISIONS; do
-    verdict "signoff_slice_$revision" signoff run signoff/sdg_slice.toml -D revision="$revision"
-    verdict "signoff_top_$revision" signoff run signoff/sdg_top.toml -D revision="$revision"
-    step "project_checks_$revision" make project-checks REVISION="$revision"
+    # 4. The top's sign-off run beside the project's checks
+    verdict "signoff_top_$revision" signoff run signoff/sdg_top.toml -D revision="$revision" &
+    step "project_checks_$revision" make project-checks REVISION="$revision" &
+    wait
 done
 
 echo
-if [ ${#failed[@]} -eq 0 ]; then
+failed=$(cd "$LOGS" && ls -- *.failed 2>/dev/null | sed 's/\.failed$//' | tr '\n' ' ')
+if [ -z "$failed" ]; then
     echo "signoff_all: every level passed"
 else
-    echo "signoff_all: not signed off: ${failed[*]}"
+    echo "signoff_all: not signed off: $failed"
     exit 1
 fi
