@@ -7,7 +7,7 @@
 #
 #   1. the slice to placement and its placed views
 #   2. the slice to GDS and its views   | the top to placement, bump file
-#   3. the top's clock tree to its ECO  | the slice's sign-off run
+#   3. the top's clock tree to GDS      | the slice's sign-off run
 #   4. the top's sign-off run           | the project's own checks
 #
 # A revision's steps follow each other; revisions follow each other.
@@ -66,10 +66,10 @@ for revision in $REVISIONS; do
       bumps "$revision"; } &
     wait
 
-    # 3. The top from its clock tree, which reads the routed slice's views;
-    # the ECO stage writes the layout of record (REVISION_eco), which the
-    # sign-off configuration and the checks read
-    step "top_$revision" make top-eco REVISION="$revision" TOP_THREADS="$TOP_THREADS" \
+    # 3. The top from its clock tree, which reads the routed slice's views,
+    # to its final report and GDS, the layout of record; the ECO stage on the
+    # routed top (make top-eco) is for its last violations and not run here
+    step "top_$revision" make top-final REVISION="$revision" TOP_THREADS="$TOP_THREADS" \
         TOP_ROUTE_THREADS="$TOP_ROUTE_THREADS" &
     verdict "signoff_slice_$revision" signoff run signoff/sdg_slice.toml -D revision="$revision" &
     wait

@@ -12,7 +12,7 @@ patience = 4
 [vars]
 revision = "base"
 views    = "views"                 # views_placed for a top that CI takes only to synthesis
-eco      = "_eco"                  # "" for the layout before the ECO stage (make top-final)
+eco      = ""                      # "_eco" for the layout of the ECO stage (make top-eco)
 
 [files]
 synth = "build/sdg_top/synth/results/asap7/sdg_top/synth/1_2_yosys.v"

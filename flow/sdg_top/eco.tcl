@@ -38,17 +38,7 @@ foreach corner {slow fast} {
 
 set ::eco_block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Figures before and after
-# ----------------------------------------------------------------------------
-
-proc eco_figures {label} {
-  set slews [sta::max_slew_violation_count]
-  set caps  [sta::max_capacitance_violation_count]
-  puts [format "eco: %s: setup %.1f ps (TNS %.1f ns), hold %.1f ps, %d slew and %d load violations" \
-    $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e12}] $slews $caps]
-}
+source [file join [file dirname [info script]] repair.tcl]
 
 # Every instance's master and location, to find what the repairs changed
 proc eco_snapshot {} {
@@ -59,7 +49,7 @@ proc eco_snapshot {} {
   return $state
 }
 
-eco_figures before
+top_repair_figures eco "before, extraction"
 
 # ----------------------------------------------------------------------------
 # Repairs, with every existing cell locked
@@ -80,33 +70,13 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 if {$::env(ECO_PARASITICS) eq "global_routing"} {
   estimate_parasitics -global_routing
-  eco_figures "before, global-route parasitics"
 } elseif {$::env(ECO_PARASITICS) ne "spef"} {
   error "eco: ECO_PARASITICS is '$::env(ECO_PARASITICS)', not spef or global_routing"
 }
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-eco_figures "after slew repair"
-
-# Setup first: its resizing undid hold repair's work when it came after
-# (-34.5 ps from +2.8 ps on the routed top of run top-port-hold)
-if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
-  repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_gate_cloning \
-    -setup_margin $::env(ECO_SETUP_MARGIN)
-  eco_figures "after setup repair"
-}
-# Hold delay cells that the platform's don't-use list bars (HB1xp67 to
-# HB4xp67), for hold repair only, as after the tree. They were once released
-# ahead of the slew repair, which then used an HB1xp67 as a long wire's
-# repeater: 875 ps of slew and -286.7 ps into a slice in run top-trunk-eco.
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 90
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-}
-eco_figures "after hold repair"
+# Slew, setup (ECO_SETUP) and hold repair (repair.tcl)
+set setup_passes [expr {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) ? $::env(ECO_SETUP_PASSES) : 0}]
+top_repair eco $::env(ECO_SETUP_MARGIN) $::env(ECO_SLEW_MARGIN) $setup_passes $::env(HOLD_SLACK_MARGIN)
 
 # Resized cells may now overlap their neighbours: they and the new cells are
 # legalized, the rest stays locked

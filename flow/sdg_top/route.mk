@@ -46,8 +46,18 @@ export GATE_BALANCE_THRESHOLD = 15           # ps
 # Setup repair after the tree did not converge on the gather's lane
 # registers at the spine centre: 2,400 iterations took 35 minutes from -149
 # to -72 ps (run top-route-base). The gather's lanes are in rank order since
-# RTL freeze, and the repair runs again. Repair in global routing is skipped.
+# RTL freeze, and the repair runs again. The flow's own repair in global
+# routing is skipped: it has no margins and bars the hold delay cells.
 export SKIP_INCREMENTAL_REPAIR    = 1
+
+# The top's repair in global routing (grt_repair.tcl): slew, setup and hold
+# on every net's global route, with the margins for the global routes'
+# optimism against the extraction (14 ps of setup on run top-trunk), before
+# the one detailed route. Setup in ps, slew and load in percent.
+export POST_GLOBAL_ROUTE_TCL      = flow/sdg_top/grt_repair.tcl
+export GRT_REPAIR_SETUP_MARGIN    = 15
+export GRT_REPAIR_SLEW_MARGIN     = 10
+export GRT_REPAIR_SETUP_PASSES    = 2
 
 # Hold repair with BUFx2 alone put about 2,100 buffers on the parser's
 # read-data bitmap inputs at the spine's west end (run top-final-base), 83%
@@ -92,9 +102,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO on the routed top (eco.tcl)
 # ============================================================================
 
-# Slew and hold are repaired on the routed database with the final report's
-# extraction. Setup repair there is bounded, since each resized cell reroutes
-# its nets.
+# For the last violations on the routed top (make top-eco), after the final
+# report; make signoff takes the final report's layout and does not run it.
+# The repairs are those of the global route stage (repair.tcl). Setup repair
+# is bounded, since each resized cell reroutes its nets.
 export ECO_SETUP             ?= 1
 export ECO_SETUP_PASSES      ?= 2
 # Parasitics for the repairs, and the margins for their optimism (eco.tcl):

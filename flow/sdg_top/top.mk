@@ -104,6 +104,7 @@ top-cts: top-place
 
 top-route: top-cts
 	$(STAGE) top-route-$(REVISION) --in $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
+	  flow/sdg_top/grt_repair.tcl flow/sdg_top/repair.tcl flow/sdg_top/fastroute.tcl \
 	  --out $(TOP_RESULTS)/5_route.odb -- $(TOP_ORFS_ROUTE) do-route
 
 top-final: top-route
@@ -122,7 +123,7 @@ TOP_ECO_RESULTS      = $(TOP_WORK)/results/asap7/sdg_top/$(TOP_ECO_VARIANT)
 
 top-eco-repair: top-final
 	$(STAGE) top-eco-repair-$(REVISION) --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_CONFIG) \
-	  $(TOP_FINAL_IN) flow/sdg_top/eco.tcl constraints/top_flow_exceptions.sdc $(TOP_SDC) \
+	  $(TOP_FINAL_IN) flow/sdg_top/eco.tcl flow/sdg_top/repair.tcl constraints/top_flow_exceptions.sdc $(TOP_SDC) \
 	  --out $(TOP_ECO_RESULTS)/6_eco_placed.odb -- \
 	  bash -c "mkdir -p $(TOP_ECO_RESULTS) && \
 	  $(TOP_ORFS_ROUTE) ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
