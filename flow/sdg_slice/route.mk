@@ -30,7 +30,7 @@ export HOLD_SLACK_MARGIN      = 15
 # Supply via stacks beside the spine-edge pins go before routing, and the
 # repair in global routing keeps a slew margin, in percent
 export PRE_GLOBAL_ROUTE_TCL   = flow/sdg_slice/pre_global_route.tcl
-export GRT_SLEW_MARGIN        = 20
+export GRT_SLEW_MARGIN        = 30
 
 # Violations that the router cannot clear stop it here, not after 64 passes
 export DETAILED_ROUTE_END_ITERATION = 30
