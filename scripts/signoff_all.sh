@@ -8,7 +8,7 @@
 #   1. the slice to placement and its placed views
 #   2. the slice to GDS and its views   | the top to placement, bump file
 #   3. the top's clock tree to GDS      | the slice's sign-off run
-#   4. the top's sign-off run           | the project's own checks
+#   4. the top's sign-off run, then the project's own checks
 #
 # A revision's steps follow each other; revisions follow each other.
 set -uo pipefail
@@ -74,10 +74,11 @@ for revision in $REVISIONS; do
     verdict "signoff_slice_$revision" signoff run signoff/sdg_slice.toml -D revision="$revision" &
     wait
 
-    # 4. The top's sign-off run beside the project's checks
-    verdict "signoff_top_$revision" signoff run signoff/sdg_top.toml -D revision="$revision" &
-    step "project_checks_$revision" make project-checks REVISION="$revision" &
-    wait
+    # 4. The top's sign-off run, then the project's checks, whose flat timing
+    # reads that run's extraction of both levels (in run clean-base2 the two
+    # ran side by side and flat timing could read a half-written extraction)
+    verdict "signoff_top_$revision" signoff run signoff/sdg_top.toml -D revision="$revision"
+    step "project_checks_$revision" make project-checks REVISION="$revision"
 done
 
 echo
