@@ -11,7 +11,8 @@ placer's estimate for a placed slice and global routing otherwise.
 A DRC figure followed by (n) counts the detailed router's violations after
 its pass n, and "left" those at a stopped route. Runs top-trunk and top-trunk-eco have no sign-off run: their WNS,
 TNS and hold are the flow's final report, as are those of the top in run
-clean-base; its slice row is the sign-off run's.
+clean-base; its slice row is the sign-off run's. The rows of runs clean-base2
+and slice-slew30 are the sign-off runs'.
 The ECO's global route of run top-trunk-eco2 allowed congestion without
 counting it, and its full detailed route cleared it. The DRC of runs top-route-hb,
 top-port-hold and top-trunk-eco2 is the sign-off check's, on the 328 windows it sampled of the
@@ -45,4 +46,7 @@ slice-route-edge    sdg_slice  base      GDS         +16.7     0         +9.6   
 top-trunk-eco2      sdg_top    base      GDS         -46.3     -682      -17.8      not counted (GRT-0115)  clean       8,750 flow
 clean-base (slice)  sdg_slice  base      GDS         +15.3     0         +9.4       0                       clean       4,450
 clean-base (top)    sdg_top    base      global rt.  -78.1     -1,730    -37.5      0                       stopped     not read
+clean-base2 (slice) sdg_slice  base      GDS         +14.5     0         +9.4       0                       clean       4,453
+clean-base2 (top)   sdg_top    base      GDS         -13.1     -116      -25.7      0 (before repair)       clean       8,208
+slice-slew30        sdg_slice  base      GDS         +14.1     0         +9.3       0                       clean       4,455
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
