@@ -146,12 +146,13 @@ the slice passes there with the change of run slice-slew30.
 - Top clocks: the port registers' spread about their mean is 67.1 ps at SS
   (105 of 1,483 over 46.9 ps, `u_walker.desc_offset` early), and 64 lockup
   latch clock pins are over the 60 ps clock slew at TT (180.1 ps on
-  `scan_lockup_6_0`). Cause read off the routed database: the output
-  lockup latches stand at the channel mouths (commit `38bdc1d`), and a latch
-  whose chain ends on a gated clock stays on that clock's leaf, which
-  `lockup_leaves` does not move: `scan_lockup_6_0` sits at x = 166.0 um on
-  a leaf of a merge slot's gated clock driven from x = 298.5 um, so the
-  leaf's long wire slows all its pins. Not yet fixed.
+  `scan_lockup_6_0`). Cause read off the routed database: a chain's first
+  lockup latch stands beside its slice's scan input pin and is clocked like
+  the chain's last top flop (`flow/sdg_top/scan_stitch.tcl`); where that
+  flop is on a gated clock, the latch hangs on that clock's leaf, which
+  `lockup_leaves` (ungated latches only) does not move. `scan_lockup_6_0`
+  sits at x = 166.0 um on a leaf of a merge slot's gated clock driven from
+  x = 298.5 um, and the leaf's long wire slows all its pins. Not yet fixed.
 - Flat timing across the levels fails: setup -18.4 ps at the slow corner
   (the parser's group data into `u_slice7`), hold -34.5 ps (slow) and
   -29.8 ps (fast), the top's own misses above among them, and shift hold
