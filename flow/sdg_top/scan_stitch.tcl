@@ -202,7 +202,8 @@ foreach inst [$block getInsts] {
 # Chain k takes the k-th sixteenth of the core flops from the west, then the
 # two chains 2(k mod 2) and 2(k mod 2)+1 of slice k/2, which stands in the
 # same column. A lockup latch sits wherever the chain enters or leaves a
-# slice, clocked like the element before it.
+# slice: the one after a slice on the slice's clock, the others on the root
+# clock.
 set core_chains    16
 set stripe_width   [ord::microns_to_dbu 4.0]
 set report         {}
@@ -228,7 +229,12 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 
   set net [scan_chain_start $in_port]
   set net [shift_through $ordered $net]
-  set clock_net [[[lindex $ordered end] findITerm CLK] getNet]
+  # The first latch takes the root clock too, not the last top flop's: that
+  # flop may be on a gated clock, whose leaf stood up to 132 um from the
+  # latch beside the slice's pin, with 180 ps of clock slew on 64 pins at TT
+  # (run clean-base2). In shift mode scan_en opens every clock gate, so the
+  # two rise together.
+  set clock_net $root_clock
   set slice_clock [[$slice findITerm clk_core] getNet]
   set latches 0
 
