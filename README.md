@@ -153,7 +153,7 @@ the slice passes there with the change of run slice-slew30.
   `lockup_leaves` (ungated latches only) does not move. `scan_lockup_6_0`
   sits at x = 166.0 um on a leaf of a merge slot's gated clock driven from
   x = 298.5 um, and the leaf's long wire slows all its pins. Since commit
-  `LATCHCOMMIT` the first latch takes the root clock (in shift mode
+  `b03b784` the first latch takes the root clock (in shift mode
   `scan_en` opens every gate): after the clock tree of a trial at 3 threads
   (run latch-root, placement estimates) the latches' worst clock slew fell
   from 145.5 ps to 81.0 ps and those over 60 ps from 9 to 7 of 48, since the
