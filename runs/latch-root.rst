@@ -16,7 +16,7 @@ to its clock tree at 3 threads in a build folder of its own, on run
 clean-base2's slice views, beside run top-slew30's routing.
 
 Latch clock pins after the tree, placement parasitics, slow corner
-(``scripts``-free one-off STA on each ``4_cts.odb``)::
+(a one-off STA session on each ``4_cts.odb``, not a committed script)::
 
                       worst latch CLK slew      over 60 ps   leaf buffer > 50 um away
   clean-base2         145.5 ps (scan_lockup_6_0)   9 of 48      11 of 48

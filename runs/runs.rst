@@ -49,4 +49,5 @@ clean-base (top)    sdg_top    base      global rt.  -78.1     -1,730    -37.5  
 clean-base2 (slice) sdg_slice  base      GDS         +14.5     0         +9.4       0                       clean       4,453
 clean-base2 (top)   sdg_top    base      GDS         -13.1     -116      -25.7      0 (before repair)       clean       8,208
 slice-slew30        sdg_slice  base      GDS         +14.1     0         +9.3       0                       clean       4,455
+latch-root          sdg_top    base      clock tree  not read  not read  not read   not run                 not run     not read
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -51,8 +51,9 @@ The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
 - **`make signoff REVISIONS=base` ran to its end** from a clean checkout
   in 3 h 43 min (run clean-base2), with both levels to GDS, both sign-off
   runs and the project's checks; it ends in "not signed off" for the
-  misses above. Since then the slice's repair margin (commit `26fafeb`)
-  and the order of the last two steps changed, and it has not run again.
+  misses above. Since then the slice's repair margin (commit `26fafeb`),
+  the order of the last two steps and the first lockup latches' clock
+  (commit `b03b784`) changed, and it has not run again.
 
 Each miss is a row in `signoff/pending`, apart from `levels`, which follows
 the slice's run.
