@@ -40,7 +40,7 @@ The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
   18 endpoints, hold -25.7 ps at the fast corner on 46 endpoints (an AXI
   ready input into the read queue), 1 pin over the slew limit, the port
   registers' clock spread 67.1 ps against 46.9 ps, and 64 clock pins over
-  the clock slew limit at lockup latches. The static IR drop now passes
+  the clock slew limit on the lockup latches' leaves. The static IR drop now passes
   (2.31% against 2.5%). `levels` fails because the top was built on run
   clean-base2's slice, whose own run failed on slew.
 - **Level checks pass on the derived outline** (`make project-checks`):
