@@ -11,8 +11,8 @@ placer's estimate for a placed slice and global routing otherwise.
 A DRC figure followed by (n) counts the detailed router's violations after
 its pass n, and "left" those at a stopped route. Runs top-trunk and top-trunk-eco have no sign-off run: their WNS,
 TNS and hold are the flow's final report, as are those of the top in run
-clean-base; its slice row is the sign-off run's. The rows of runs clean-base2
-and slice-slew30 are the sign-off runs'.
+clean-base; its slice row is the sign-off run's. The rows of runs clean-base2,
+slice-slew30 and top-slew30 are the sign-off runs'.
 The ECO's global route of run top-trunk-eco2 allowed congestion without
 counting it, and its full detailed route cleared it. The DRC of runs top-route-hb,
 top-port-hold and top-trunk-eco2 is the sign-off check's, on the 328 windows it sampled of the
@@ -50,4 +50,5 @@ clean-base2 (slice) sdg_slice  base      GDS         +14.5     0         +9.4   
 clean-base2 (top)   sdg_top    base      GDS         -13.1     -116      -25.7      0 (before repair)       clean       8,208
 slice-slew30        sdg_slice  base      GDS         +14.1     0         +9.3       0                       clean       4,455
 latch-root          sdg_top    base      clock tree  not read  not read  not read   not run                 not run     not read
+top-slew30          sdg_top    base      GDS         -19.6     -140      -23.1      0 (before repair)       clean       8,218
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -13,14 +13,15 @@ cedes 9.38 um to the binning unit).
 
 ![State slice, base revision, routed and signed off on the derived outline (run slice-slew30): eight SRAMs on the north edge, pins on the spine edge (south)](runs/images/sdg_slice_base_slew30_routed.png)
 
-![Top, base revision, routed (run clean-base2): eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_clean2_routed.png)
+![Top, base revision, routed on the signed-off slice (run top-slew30): eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_slew30_routed.png)
 
 ## Status
 
 Figures come from runs clean-base2 (`make signoff REVISIONS=base` from a
-clean checkout, flow of commit `ac69349`) and slice-slew30 (the slice's flow
-of commit `26fafeb` and later), unless a row names another run; the run
-records in `runs/` give their report lines.
+clean checkout, flow of commit `ac69349`), slice-slew30 (the slice's flow
+of commit `26fafeb`) and top-slew30 (the top on that slice, flow of commit
+`86d7674`), unless a row names another run; the run records in `runs/` give
+their report lines.
 
 The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
 `29698e1`).
@@ -32,21 +33,23 @@ The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
   clean-base2 the slice failed only slew, 12 pins at up to 325.1 ps on one
   102-load net. Run slice-slew30 ran at 3 threads; `make signoff` runs the
   slice at 8, which gives another layout of the same inputs, not yet run.
-- **Top: routed once, not signed off.** Since commit `dedb30c` the ECO
+- **Top: routed once, SIGNOFF OPEN.** Since commit `dedb30c` the ECO
   stage's repairs (slew, setup, hold, with margins) run at the end of global
-  routing, and the top is detailed-routed once (1 h 15 min at 12 threads,
-  clean after 7 passes). Its sign-off run in both modes ends in SIGNOFF FAIL
-  with 23 checks passed, DRC, LVS and IR drop among them: setup -13.1 ps on
-  18 endpoints, hold -25.7 ps at the fast corner on 46 endpoints (an AXI
-  ready input into the read queue), 1 pin over the slew limit, the port
-  registers' clock spread 67.1 ps against 46.9 ps, and 64 clock pins over
-  the clock slew limit on the lockup latches' leaves. The static IR drop now passes
-  (2.31% against 2.5%). `levels` fails because the top was built on run
-  clean-base2's slice, whose own run failed on slew.
-- **Level checks pass on the derived outline** (`make project-checks`):
-  slice utilization 45.5% against 45.6%, the slices within 30.6 ps (slow)
-  and 12.3 ps (fast) of the top's registers' mean clock against 46.9 ps,
-  SLVT 12.9% and 11.7%, channels, pins and orientations. The scan flush
+  routing, and the top is detailed-routed once (about an hour at 12
+  threads, clean). On the signed-off slice (run top-slew30) its sign-off run
+  in both modes ends in SIGNOFF OPEN with 27 checks passed, levels, DRC,
+  LVS and IR drop (2.31% against 2.5%) among them; every miss is on the
+  pending list: setup -19.6 ps on 20 endpoints, hold -23.1 ps at the fast
+  corner on 29 endpoints (an AXI ready input into the read queue), 13 to 24
+  pins over the slew limit, the port registers' clock spread 67.4 ps
+  against 46.9 ps, and 63 clock pins over the clock slew limit on the
+  lockup latches' leaves. Run clean-base2's top, on its own slice, read
+  -13.1 ps, -25.7 ps and 1 slew pin, with `levels` failing on that slice.
+- **Level checks pass on the derived outline** (`make project-checks`,
+  runs clean-base2 and top-slew30): slice utilization 45.5% against 45.6%,
+  the slices within 23.0 ps (slow) and 5.1 ps (fast) of the top's
+  registers' mean clock against 46.9 ps, SLVT 12.9% and 11.5%, channels,
+  pins and orientations. The scan flush
   and the four-state runs pass; flat timing fails (see Open items).
 - **`make signoff REVISIONS=base` ran to its end** from a clean checkout
   in 3 h 43 min (run clean-base2), with both levels to GDS, both sign-off
@@ -55,8 +58,8 @@ The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
   the order of the last two steps and the first lockup latches' clock
   (commit `b03b784`) changed, and it has not run again.
 
-Each miss is a row in `signoff/pending`, apart from `levels`, which follows
-the slice's run.
+Each miss of the layouts of record (slice-slew30, top-slew30) is a row in
+`signoff/pending`.
 
 
 | Target | Limit | Measured | Run |
@@ -72,28 +75,28 @@ the slice's run.
 | Slice static IR drop | 0.5% | 0.49% (0.72% VDD at a pin-edge buffer before the edge rows were kept clear) | slice-slew30, slice-route-grid |
 | Slice power, workload | stated | 71.3 mW | slice-slew30 |
 | Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 30,983 routed | slice-slew30 |
-| Slice utilization | 45.6% base, 48% after the strip | 45.5% routed base on the derived outline (`make level-checks`, clean-base2; 45.52% by the sign-off command in slice-slew30); 46.3% on the first outline; 45.0% placed strip on the first outline | clean-base2, slice-route-edge, strip-place-freeze |
+| Slice utilization | 45.6% base, 48% after the strip | 45.5% routed base on the derived outline (`make level-checks`; 45.5% in clean-base2 too); 46.3% on the first outline; 45.0% placed strip on the first outline | slice-slew30 (with top-slew30), slice-route-edge, strip-place-freeze |
 | Slice scan flush | every chain | 4 chains of 1,354 and 1,355, pass on the routed slice | clean-base2 (`make scan-flush`) |
-| SLVT share | at most 25% | slice 12.9%, top 11.7% (routed) | clean-base2 (`make level-checks`) |
+| SLVT share | at most 25% | slice 12.9%, top 11.5% (routed) | slice-slew30, top-slew30 (`make level-checks`) |
 | Channels, pin sides, macro orientation | 10 um, spine edge, MX south row, FN/N pairs | pass | clean-base2 (`make level-checks`) |
 | Four-state simulation after reset | no unknown control output | pass (3,000 core samples; 1,500 on the netlist) | clean-base2 (`make four-state`) |
 | Top's own cells (plan 34,000) | 1.5 x 32,000 | 40,516 synthesized, 45,608 placed at RTL freeze (38,578 synthesized before) | top-trunk |
 | Top placement, slow / fast, ideal clocks | 0 ps | setup -0.8 ps / hold +5.9 ps at RTL freeze (-8.2 ps / +8.8 ps before) | top-trunk, top-route-base |
-| Top sign-off checks | SIGNOFF PASS | FAIL: 23 passed; slack, electrical and clocks open (pending); ir failed only because its pending row no longer had a miss (row removed); levels fails on the slice of the same run; record failed on figures moved from top-trunk-eco2 (recorded again); drc passes on 346 sampled windows of the die | clean-base2 |
-| Top setup / hold, func, sign-off extraction | 0 ps | SS -13.1 ps (18 endpoints, the merge queue into the gather) / FF -25.7 ps (46 endpoints, `axi_arready` into the read queue), SS -21.0 ps and TT -14.5 ps (2 and 11, `scan_in[13]`); -46.3 ps / -17.8 ps in top-trunk-eco2 | clean-base2 (sign-off `slack`) |
-| Top slew | 320 ps | 1 pin over at SS, 375.8 ps (66 pins in top-trunk-eco2) | clean-base2 (sign-off `electrical`) |
-| Top port registers' clock spread | 46.9 ps | 67.1 ps at SS (105 of 1,483 over), 49.9 ps TT, 48.1 ps FF; clock slew 180.1 ps at TT on 64 lockup latch clock pins against 60 ps (101.6 ps and 222.2 ps in top-trunk-eco2) | clean-base2 (sign-off `clocks`) |
-| Top static IR drop | 2.5% | 2.31% (2.76% on the first outline's die in top-trunk-eco2) | clean-base2 (sign-off `ir`) |
-| Top power | stated | 598.1 mW (the eight slices from their own run) | clean-base2 (sign-off `power`) |
-| Top detailed route | no violations | 0 after seven passes, the only full route (25,494 after the first) | clean-base2 |
+| Top sign-off checks | SIGNOFF PASS | OPEN: 27 passed; slack, electrical and clocks open (pending); drc passes on 346 sampled windows of the die (clean-base2: FAIL, 23 passed, levels on its slice) | top-slew30 |
+| Top setup / hold, func, sign-off extraction | 0 ps | SS -19.6 ps (20 endpoints, the merge queue into the gather) / FF -23.1 ps (29 endpoints, `axi_arready` into the read queue), SS -22.3 ps and TT -14.7 ps (2 and 3, `scan_in[13]`); -13.1 ps / -25.7 ps in clean-base2 | top-slew30 (sign-off `slack`) |
+| Top slew | 320 ps | 13 pins over at SS (367.6 ps), 24 at FF (340.4 ps); 1 pin in clean-base2, 66 in top-trunk-eco2 | top-slew30 (sign-off `electrical`) |
+| Top port registers' clock spread | 46.9 ps | 67.4 ps at SS (105 of 1,483 over), 50.3 ps TT, FF passes; clock slew 137.7 ps at TT on 63 pins of the lockup latches' leaves against 60 ps (clean-base2: 67.1 ps, 180.1 ps; top-trunk-eco2: 101.6 ps, 222.2 ps) | top-slew30 (sign-off `clocks`) |
+| Top static IR drop | 2.5% | 2.31% (2.76% on the first outline's die in top-trunk-eco2) | top-slew30, clean-base2 (sign-off `ir`) |
+| Top power | stated | 598.1 mW (the eight slices from their own run) | top-slew30 (sign-off `power`) |
+| Top detailed route | no violations | 0 after eight passes, the only full route (25,941 after the first); 7 passes in clean-base2 | top-slew30 |
 | Top global route | no overflow | 0 at the placement's 15% reduction | top-port-hold, top-trunk |
 | Top with the slices' clock trunk, RTL at freeze (flow's reports) | 0 ps | global route -90.5 ps, TNS -9.6 ns, hold -24.1 ps; routed, final report -104.3 ps, TNS -11.1 ns, hold -23.5 ps (top-port-hold: -214.7 ps, -57.1 ns); no sign-off run | top-trunk |
 | Top ECO on run top-trunk, full route (flow's final report) | 0 ps | setup -35.7 ps, TNS -0.24 ns, hold -23.4 ps, 66 slew violations (-286.7 ps, -8.2 ns, -11.8 ps, 149 in top-trunk-eco) | top-trunk-eco2 |
 | Top repairs at the end of global routing (flow's figures) | 0 ps | setup -81.2 ps to +16.1 ps, slew pins 134 to 3, hold -30.2 ps to -21.0 ps; final report -13.1 ps, TNS -0.13 ns, hold -20.7 ps, 1 slew pin | clean-base2 |
 | Top crossings | every crossing listed | pass | clean-base2 (sign-off `crossings`) |
-| Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the routed netlists | clean-base2 (`make scan-flush-top`) |
-| Flat timing, routed (sign-off extraction) | 0 ps | func setup -18.4 ps (slow, 21 endpoints, the parser into `u_slice7`), hold -34.5 ps (slow, 26) and -29.8 ps (fast, 112); shift meets setup, hold -23.1 ps (fast, 17) | clean-base2 (`make flat-timing`) |
-| Slice clock against the top's registers | within 46.9 ps | slow -30.6 ps (`u_slice0`), fast -12.3 ps (`u_slice7`) | clean-base2 (`make level-checks`) |
+| Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the routed netlists | top-slew30, clean-base2 (`make scan-flush-top`) |
+| Flat timing, routed (sign-off extraction) | 0 ps | func setup -26.9 ps (slow, 25 endpoints, the parser into `u_slice7`), hold -30.8 ps (slow, 9) and -21.4 ps (fast, 52); shift meets setup, hold -17.9 ps (fast, 16); clean-base2: -18.4, -34.5, -29.8 and -23.1 ps | top-slew30 (`make flat-timing`) |
+| Slice clock against the top's registers | within 46.9 ps | slow -23.0 ps, fast -5.1 ps (`u_slice0`); -30.6 ps and -12.3 ps in clean-base2 | top-slew30 (`make level-checks`) |
 | Pin comparison between revisions | no difference on kept edges | clean at placement | top-place-strip |
 
 ## RTL freeze
@@ -124,11 +127,13 @@ the slice passes there with the change of run slice-slew30.
 ## Open items
 
 - `make signoff REVISIONS=base` has not run on the current commit: the
-  slice's 30% slew margin (run slice-slew30, 3 threads) and the top built
-  on it are not yet one run. Run clean-base2 took 3 h 43 min from a clean
+  slice of run slice-slew30 (3 threads) and the top built on it (run
+  top-slew30) were run stage by stage in the working build folder, not as
+  one run from a clean checkout. Run clean-base2 took 3 h 43 min from a clean
   checkout; the base and strip revisions together take about twice that.
 - Top hold at the AXI ready input (`axi_arready` into
-  `u_ar_queue.out_length`, -25.7 ps at FF on 46 endpoints): the input's
+  `u_ar_queue.out_length`, -23.1 ps at FF on 29 endpoints in top-slew30,
+  -25.7 ps on 46 in clean-base2): the input's
   minimum delay counts from the reference register's early clock
   (338.5 ps at FF) while the queue's registers are clocked at 427.0 ps
   (late), so the four-gate path needs delay, and the same registers' setup
@@ -136,18 +141,19 @@ the slice passes there with the change of run slice-slew30.
   stopped at -20.9 ps). Not yet tried: delay on the port's branch alone
   ahead of the gates where it meets the queue's own logic, or the queue's
   port registers on an earlier leaf of the tree.
-- Top hold at `scan_in[13]` (-21.0 ps at SS, -14.5 ps at TT, 2 and 11
-  endpoints): the chain input reaches a merge data register's scan input
+- Top hold at `scan_in[13]` (-22.3 ps at SS, -14.7 ps at TT, 2 and 3
+  endpoints in top-slew30): the chain input reaches a merge data register's scan input
   directly; it passes at FF, where the repair looked.
-- Top setup -13.1 ps (18 endpoints, the merge queue's read slot into the
-  gather's lanes) and 1 slew pin (`_37925_/Y`, 375.8 ps): left by the
+- Top setup -19.6 ps (20 endpoints, the merge queue's read slot into the
+  gather's lanes) and 13 slew pins at SS (24 at FF, up to 367.6 ps) in
+  top-slew30 (-13.1 ps and 1 pin in clean-base2): left by the
   global-route repair's 15 ps margin after routing; the ECO stage on the
   routed top (`make top-eco`) is the place for them and was not run on
   this layout.
-- Top clocks: the port registers' spread about their mean is 67.1 ps at SS
-  (105 of 1,483 over 46.9 ps, `u_walker.desc_offset` early), and 64 lockup
-  latch clock pins are over the 60 ps clock slew at TT (180.1 ps on
-  `scan_lockup_6_0`). Cause read off the routed database: a chain's first
+- Top clocks: the port registers' spread about their mean is 67.4 ps at SS
+  (105 of 1,483 over 46.9 ps, `u_walker.desc_offset` early), and 63 clock
+  pins on the lockup latches' leaves are over the 60 ps clock slew at TT
+  (137.7 ps on `scan_lockup_6_0` in top-slew30, 180.1 ps in clean-base2). Cause read off the routed database: a chain's first
   lockup latch stands beside its slice's scan input pin and is clocked like
   the chain's last top flop (`flow/sdg_top/scan_stitch.tcl`); where that
   flop is on a gated clock, the latch hangs on that clock's leaf, which
@@ -160,10 +166,10 @@ the slice passes there with the change of run slice-slew30.
   from 145.5 ps to 81.0 ps and those over 60 ps from 9 to 7 of 48, since the
   tree builder hangs them on register leaves up to 92 um away. Not yet
   routed or signed off; a leaf of their own is the next step.
-- Flat timing across the levels fails: setup -18.4 ps at the slow corner
-  (the parser's group data into `u_slice7`), hold -34.5 ps (slow) and
-  -29.8 ps (fast), the top's own misses above among them, and shift hold
-  -23.1 ps (fast). Hold inside a block reads worse flat than alone by a
+- Flat timing across the levels fails (run top-slew30): setup -26.9 ps at
+  the slow corner (the parser's group data into `u_slice7`), hold -30.8 ps
+  (slow) and -21.4 ps (fast), the top's own misses above among them, and
+  shift hold -17.9 ps (fast). Hold inside a block reads worse flat than alone by a
   few ps, which the slice's 15 ps margin covers; the top's misses do not
   have that margin.
 - Locked limit: `signoff/sdg_top.limits.toml` gives the top 32,000 cells
