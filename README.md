@@ -121,8 +121,9 @@ a slice of 150.1 x 93.8 um (base) and 150.1 x 89.11 um (strip), snapped to
 150.066 x 93.960 um and 150.066 x 89.370 um, and a die of 634.6 x 261.6 um
 (base) and 634.6 x 252.22 um (strip). The derivation is in the specification
 (Floorplan, Outline at RTL freeze). The flow uses this outline from commit
-b93cbff on. Both levels were routed and signed off on it in run clean-base2;
-the slice passes there with the change of run slice-slew30.
+b93cbff on. Both levels were routed and run through sign-off on it (runs
+clean-base2, slice-slew30 and top-slew30): the slice signs off, the top
+ends open.
 
 ## Open items
 
