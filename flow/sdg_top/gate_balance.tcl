@@ -52,6 +52,16 @@ proc gate_balance_mean {latencies pins corner} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
+# Lead of a branch's registers at each corner
+proc gate_balance_leads {latencies means sinks} {
+  set leads {}
+  dict for {corner mean} $means {
+    set branch [gate_balance_mean $latencies $sinks $corner]
+    dict set leads $corner [expr {$branch eq "" ? 0.0 : $mean - $branch}]
+  }
+  return $leads
+}
+
 proc gate_balance_latencies {clock} {
   sta::worst_slack_cmd max
   set found {}
@@ -65,14 +75,14 @@ proc gate_balance_latencies {clock} {
 
 set ::gate_balance_buffer BUFx4_ASAP7_75t_R
 
-# Rebuild a gate's delay chain with the given number of buffers
-proc gate_balance_chain {gate source count} {
+# Rebuild the delay chain ahead of an instance's clock input with the given
+# number of buffers, named from the stem
+proc gate_balance_chain_at {inst pin_name stem source count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::gate_balance_buffer]
   if {$master eq "NULL"} { error "gate_balance: no master $::gate_balance_buffer" }
-  set clock_pin [$gate findITerm CLK]
+  set clock_pin [$inst findITerm $pin_name]
   $clock_pin disconnect
-  set stem "gate_delay_[string map {. _ [ _ ] _ \\ ""} [$gate getName]]"
   for {set index 0} {1} {incr index} {
     set old [$block findInst ${stem}_$index]
     if {$old eq "NULL"} break
@@ -80,7 +90,7 @@ proc gate_balance_chain {gate source count} {
     odb::dbInst_destroy $old
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
   }
-  lassign [$gate getLocation] x y
+  lassign [$inst getLocation] x y
   set net $source
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $master ${stem}_$index]
@@ -92,6 +102,11 @@ proc gate_balance_chain {gate source count} {
     [$buffer findITerm Y] connect $net
   }
   $clock_pin connect $net
+}
+
+proc gate_balance_chain {gate source count} {
+  set stem "gate_delay_[string map {. _ [ _ ] _ \\ ""} [$gate getName]]"
+  gate_balance_chain_at $gate CLK $stem $source $count
 }
 
 proc gate_balance {clock threshold_ps} {
@@ -123,15 +138,6 @@ proc gate_balance {clock threshold_ps} {
       [llength $gates] [llength $free] [dict get $means $corner] $corner]
   }
 
-  # Lead of each gate's registers at each corner
-  proc gate_balance_leads {latencies means sinks} {
-    set leads {}
-    dict for {corner mean} $means {
-      set branch [gate_balance_mean $latencies $sinks $corner]
-      dict set leads $corner [expr {$branch eq "" ? 0.0 : $mean - $branch}]
-    }
-    return $leads
-  }
   set leading {}
   foreach entry $gates {
     lassign $entry gate sinks source
@@ -183,4 +189,106 @@ proc gate_balance {clock threshold_ps} {
     puts "gate_balance: [$gate getName] lead [join $text {, }]"
   }
   puts "gate_balance: $total delay buffers ahead of [llength $leading] gates"
+}
+
+# Leaf buffers delayed to the registers' mean
+# ----------------------------------------------------------------------------
+# The tree builder's repair of long clock wires puts a buffer on some of a
+# tree net's loads and not on the others, after the tree is balanced: at the
+# routed top of run top-slew30 the leaves behind two such buffers were 43 ps
+# after the registers' mean at the slow corner and their siblings 56 to 76 ps
+# before it, and the port registers among them spread 67.4 ps about their
+# mean. Each leaf buffer whose registers lead the mean of all registers by
+# the threshold or more at every corner gets a chain of buffers ahead of its
+# input, with the length chosen for the smaller residual of both corners.
+proc leaf_balance_stem {leaf} {
+  return "leaf_delay_[string map {. _ [ _ ] _ \\ ""} [$leaf getName]]"
+}
+
+proc leaf_balance {clock threshold_ps} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set latencies [gate_balance_latencies $clock]
+  set corners [dict keys [lindex [dict values $latencies] 0]]
+
+  # Buffers that drive register clock pins, with those pins
+  set leaves {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $latencies $name]} { lappend sinks $name }
+    }
+    if {![llength $sinks]} continue
+    lappend leaves [list $inst $sinks [$input getNet]]
+    lappend registers {*}$sinks
+  }
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [gate_balance_mean $latencies $registers $corner]
+    puts [format "leaf_balance: %d leaf buffers, %d registers at %.1f ps mean (%s)" \
+      [llength $leaves] [llength $registers] [dict get $means $corner] $corner]
+  }
+
+  set leading {}
+  foreach entry $leaves {
+    lassign $entry leaf sinks source
+    set leads [gate_balance_leads $latencies $means $sinks]
+    if {[tcl::mathfunc::min {*}[dict values $leads]] >= $threshold_ps} {
+      lappend leading [list $leaf $sinks $source $leads]
+    }
+  }
+  puts "leaf_balance: [llength $leading] leaf buffers lead by $threshold_ps ps or more at every corner"
+  if {![llength $leading]} return
+
+  foreach entry $leading {
+    lassign $entry leaf sinks source
+    gate_balance_chain_at $leaf A [leaf_balance_stem $leaf] $source 1
+  }
+  estimate_parasitics -placement
+  set latencies [gate_balance_latencies $clock]
+  set total 0
+  foreach entry $leading {
+    lassign $entry leaf sinks source leads
+    set after [gate_balance_leads $latencies $means $sinks]
+    set best_count 0
+    set best_residual 1e9
+    for {set count 0} {$count <= 16} {incr count} {
+      set residual 0.0
+      dict for {corner lead} $leads {
+        set step [expr {max(1.0, $lead - [dict get $after $corner])}]
+        set residual [expr {max($residual, abs($lead - $count * $step))}]
+      }
+      if {$residual < $best_residual} {
+        set best_residual $residual
+        set best_count $count
+      }
+    }
+    gate_balance_chain_at $leaf A [leaf_balance_stem $leaf] $source $best_count
+    incr total $best_count
+  }
+
+  estimate_parasitics -placement
+  set latencies [gate_balance_latencies $clock]
+  foreach entry $leading {
+    lassign $entry leaf sinks source leads
+    set after [gate_balance_leads $latencies $means $sinks]
+    set text {}
+    dict for {corner lead} $leads {
+      lappend text [format "%s %.1f to %.1f ps" $corner $lead [dict get $after $corner]]
+    }
+    puts "leaf_balance: [$leaf getName] ([llength $sinks] registers) lead [join $text {, }]"
+  }
+  foreach corner $corners {
+    puts [format "leaf_balance: registers' mean %.1f ps after (%s)" \
+      [gate_balance_mean $latencies $registers $corner] $corner]
+  }
+  puts "leaf_balance: $total delay buffers ahead of [llength $leading] leaf buffers"
 }

@@ -5,8 +5,9 @@
 # The shared post_cts.tcl, with the top's own steps around it: the slices'
 # clock trunk and the common delay ahead of the top's tree (slice_clock.tcl)
 # before the SDC's budgets are set from the tree, and before hold repair the
-# budgets set again from the final tree and, with TOP_PORT_HOLD = 1, each
-# load of a forked input port given its own hold delay (port_hold.tcl).
+# budgets set again from the final tree (after the leaves are balanced, and
+# again before hold repair) and, with TOP_PORT_HOLD = 1, each load of a
+# forked input port given its own hold delay (port_hold.tcl).
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 if {[info exists ::slice_clock_detached]} {
@@ -73,12 +74,69 @@ proc lockup_leaves {root} {
 }
 lockup_leaves clk_core
 
+# A buffer of its own beside each latch far from its leaf buffer
+# ----------------------------------------------------------------------------
+# The latches beside the slices' scan pins stand where the top has few
+# registers, and the tree builder hung them on leaves up to 92 um away, with
+# 81 ps of clock slew at the slow corner on placement parasitics (run
+# latch-root). A latch whose clock driver stands farther than the distance
+# gets a buffer beside it, so that the long wire ends at the buffer's input
+# and the latch's clock pin sees a short one.
+proc lockup_buffers {distance_um master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "lockup_buffers: no master $master_name" }
+  set limit [ord::microns_to_dbu $distance_um]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match "scan_lockup_*" [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance <= $limit} continue
+    set name "clock_buffer_[$inst getName]"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $clock disconnect
+    [$buffer findITerm A] connect $net
+    set local [odb::dbNet_create $block "${name}_net"]
+    $local setSigType CLOCK
+    [$buffer findITerm Y] connect $local
+    $clock connect $local
+    incr added
+    puts [format "lockup_buffers: %s, %.1f um from %s" [$inst getName] \
+      [expr {$distance / double([$block getDbUnitsPerMicron])}] [$driver getName]]
+  }
+  puts "lockup_buffers: $added latches buffered"
+}
+lockup_buffers $::env(LOCKUP_BUFFER_DISTANCE) $::env(LOCKUP_BUFFER_CELL)
+
 if {[info exists ::env(PORT_HOLD_TCL)]} {
   source $::env(PORT_HOLD_TCL)
 }
 
 rename repair_timing_helper top_repair_timing_helper
 proc repair_timing_helper {args} {
+  # Leaf buffers that lead the registers' mean delayed to it, once, after
+  # the gates' branches are (gate_balance.tcl) and before any repair
+  if {[info exists ::env(LEAF_BALANCE_THRESHOLD)] && ![info exists ::leaf_balanced]} {
+    set ::leaf_balanced 1
+    leaf_balance clk_core $::env(LEAF_BALANCE_THRESHOLD)
+    source $::env(BLOCK_SDC)
+    if {[info exists ::env(FLOW_EXCEPTIONS_SDC)]} {
+      source $::env(FLOW_EXCEPTIONS_SDC)
+    }
+    estimate_parasitics -placement
+  }
   if {"-hold" in $args} {
     # Clock gates' delay chains have moved the registers' mean: the port
     # budgets' reference register follows it

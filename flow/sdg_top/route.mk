@@ -43,6 +43,17 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export GATE_BALANCE_TCL       = flow/sdg_top/gate_balance.tcl
 export GATE_BALANCE_THRESHOLD = 15           # ps
 
+# Leaf buffers whose registers lead the registers' mean get a delay chain
+# ahead of their input as well: the tree builder's repair of long clock wires
+# had left leaves from 76 ps before to 43 ps after the mean at the slow corner
+# (run top-slew30) (gate_balance.tcl)
+export LEAF_BALANCE_THRESHOLD = 15           # ps
+
+# Lockup latches farther than this from their clock driver get a buffer of
+# their own beside them (post_cts.tcl)
+export LOCKUP_BUFFER_DISTANCE = 25           # um
+export LOCKUP_BUFFER_CELL     = BUFx4f_ASAP7_75t_SL
+
 # Setup repair after the tree did not converge on the gather's lane
 # registers at the spine centre: 2,400 iterations took 35 minutes from -149
 # to -72 ps (run top-route-base). The gather's lanes are in rank order since
