@@ -51,4 +51,5 @@ clean-base2 (top)   sdg_top    base      GDS         -13.1     -116      -25.7  
 slice-slew30        sdg_slice  base      GDS         +14.1     0         +9.3       0                       clean       4,455
 latch-root          sdg_top    base      clock tree  not read  not read  not read   not run                 not run     not read
 top-slew30          sdg_top    base      GDS         -19.6     -140      -23.1      0 (before repair)       clean       8,218
+leaf-balance        sdg_top    base      clock tree  not read  not read  not read   not run                 not run     not read
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
