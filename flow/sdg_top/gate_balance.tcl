@@ -73,7 +73,11 @@ proc gate_balance_latencies {clock} {
   return $found
 }
 
-set ::gate_balance_buffer BUFx4_ASAP7_75t_R
+# The chains' cell (GATE_BALANCE_CELL): an SLVT buffer, as the tree's, tracks
+# the tree from the slow to the fast corner; the RVT BUFx4 that the chains
+# had before left a merge slot's gate 22.7 ps late at the slow corner when
+# it was 10.2 ps early at the fast one (run leaf-balance)
+set ::gate_balance_buffer $::env(GATE_BALANCE_CELL)
 
 # Rebuild the delay chain ahead of an instance's clock input with the given
 # number of buffers, named from the stem
@@ -104,9 +108,71 @@ proc gate_balance_chain_at {inst pin_name stem source count} {
   $clock_pin connect $net
 }
 
-proc gate_balance_chain {gate source count} {
-  set stem "gate_delay_[string map {. _ [ _ ] _ \\ ""} [$gate getName]]"
-  gate_balance_chain_at $gate CLK $stem $source $count
+# Chain lengths for the leading branches. Each entry is {instance pin stem
+# source sinks leads}; the means are those of the registers listed. A first buffer gives each corner's step; the step is
+# measured again on the chosen length and the length set again, for three
+# rounds, since the first buffer's step is not the later ones' (with
+# BUFx2 SLVT chains the first step read half the later ones, and a length
+# from it overshot by 35 ps in a trial). The length minimizes the larger
+# residual of the corners.
+proc gate_balance_fit {clock entries means registers tag} {
+  set counts {}
+  foreach entry $entries {
+    lassign $entry inst pin stem source sinks leads
+    gate_balance_chain_at $inst $pin $stem $source 1
+    dict set counts $stem 1
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set latencies [gate_balance_latencies $clock]
+    set changed 0
+    foreach entry $entries {
+      lassign $entry inst pin stem source sinks leads
+      set count [dict get $counts $stem]
+      if {$count == 0} continue
+      set after [gate_balance_leads $latencies $means $sinks]
+      set best_count 0
+      set best_residual 1e9
+      for {set candidate 0} {$candidate <= 24} {incr candidate} {
+        set residual 0.0
+        dict for {corner lead} $leads {
+          set step [expr {max(1.0, ($lead - [dict get $after $corner]) / double($count))}]
+          set residual [expr {max($residual, abs($lead - $candidate * $step))}]
+        }
+        if {$residual < $best_residual} {
+          set best_residual $residual
+          set best_count $candidate
+        }
+      }
+      if {$best_count != $count} {
+        gate_balance_chain_at $inst $pin $stem $source $best_count
+        dict set counts $stem $best_count
+        incr changed
+      }
+    }
+    puts "$tag: round [expr {$round + 1}], $changed chains changed length"
+    if {!$changed} break
+  }
+
+  estimate_parasitics -placement
+  set latencies [gate_balance_latencies $clock]
+  set total 0
+  foreach entry $entries {
+    lassign $entry inst pin stem source sinks leads
+    set after [gate_balance_leads $latencies $means $sinks]
+    set text {}
+    dict for {corner lead} $leads {
+      lappend text [format "%s %.1f to %.1f ps" $corner $lead [dict get $after $corner]]
+    }
+    set count [dict get $counts $stem]
+    incr total $count
+    puts "$tag: [$inst getName] ([llength $sinks] registers, $count buffers) lead [join $text {, }]"
+  }
+  foreach corner [dict keys $means] {
+    puts [format "%s: registers' mean %.1f ps before, %.1f ps after (%s)" $tag [dict get $means $corner] \
+      [gate_balance_mean $latencies $registers $corner] $corner]
+  }
+  return $total
 }
 
 proc gate_balance {clock threshold_ps} {
@@ -149,45 +215,13 @@ proc gate_balance {clock threshold_ps} {
   puts "gate_balance: [llength $leading] gates lead by $threshold_ps ps or more at every corner"
   if {![llength $leading]} return
 
-  # One buffer each gives each corner's step, then the chain length is set
+  set entries {}
   foreach entry $leading {
     lassign $entry gate sinks source leads
-    gate_balance_chain $gate $source 1
+    set stem "gate_delay_[string map {. _ [ _ ] _ \\ ""} [$gate getName]]"
+    lappend entries [list $gate CLK $stem $source $sinks $leads]
   }
-  estimate_parasitics -placement
-  set latencies [gate_balance_latencies $clock]
-  set total 0
-  foreach entry $leading {
-    lassign $entry gate sinks source leads
-    set after [gate_balance_leads $latencies $means $sinks]
-    set best_count 0
-    set best_residual 1e9
-    for {set count 0} {$count <= 16} {incr count} {
-      set residual 0.0
-      dict for {corner lead} $leads {
-        set step [expr {max(1.0, $lead - [dict get $after $corner])}]
-        set residual [expr {max($residual, abs($lead - $count * $step))}]
-      }
-      if {$residual < $best_residual} {
-        set best_residual $residual
-        set best_count $count
-      }
-    }
-    gate_balance_chain $gate $source $best_count
-    incr total $best_count
-  }
-
-  estimate_parasitics -placement
-  set latencies [gate_balance_latencies $clock]
-  foreach entry $leading {
-    lassign $entry gate sinks source leads
-    set after [gate_balance_leads $latencies $means $sinks]
-    set text {}
-    dict for {corner lead} $leads {
-      lappend text [format "%s %.1f to %.1f ps" $corner $lead [dict get $after $corner]]
-    }
-    puts "gate_balance: [$gate getName] lead [join $text {, }]"
-  }
+  set total [gate_balance_fit $clock $entries $means $free gate_balance]
   puts "gate_balance: $total delay buffers ahead of [llength $leading] gates"
 }
 
@@ -248,47 +282,11 @@ proc leaf_balance {clock threshold_ps} {
   puts "leaf_balance: [llength $leading] leaf buffers lead by $threshold_ps ps or more at every corner"
   if {![llength $leading]} return
 
-  foreach entry $leading {
-    lassign $entry leaf sinks source
-    gate_balance_chain_at $leaf A [leaf_balance_stem $leaf] $source 1
-  }
-  estimate_parasitics -placement
-  set latencies [gate_balance_latencies $clock]
-  set total 0
+  set entries {}
   foreach entry $leading {
     lassign $entry leaf sinks source leads
-    set after [gate_balance_leads $latencies $means $sinks]
-    set best_count 0
-    set best_residual 1e9
-    for {set count 0} {$count <= 16} {incr count} {
-      set residual 0.0
-      dict for {corner lead} $leads {
-        set step [expr {max(1.0, $lead - [dict get $after $corner])}]
-        set residual [expr {max($residual, abs($lead - $count * $step))}]
-      }
-      if {$residual < $best_residual} {
-        set best_residual $residual
-        set best_count $count
-      }
-    }
-    gate_balance_chain_at $leaf A [leaf_balance_stem $leaf] $source $best_count
-    incr total $best_count
+    lappend entries [list $leaf A [leaf_balance_stem $leaf] $source $sinks $leads]
   }
-
-  estimate_parasitics -placement
-  set latencies [gate_balance_latencies $clock]
-  foreach entry $leading {
-    lassign $entry leaf sinks source leads
-    set after [gate_balance_leads $latencies $means $sinks]
-    set text {}
-    dict for {corner lead} $leads {
-      lappend text [format "%s %.1f to %.1f ps" $corner $lead [dict get $after $corner]]
-    }
-    puts "leaf_balance: [$leaf getName] ([llength $sinks] registers) lead [join $text {, }]"
-  }
-  foreach corner $corners {
-    puts [format "leaf_balance: registers' mean %.1f ps after (%s)" \
-      [gate_balance_mean $latencies $registers $corner] $corner]
-  }
+  set total [gate_balance_fit $clock $entries $means $registers leaf_balance]
   puts "leaf_balance: $total delay buffers ahead of [llength $leading] leaf buffers"
 }

@@ -42,6 +42,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # their clock pin before repair (gate_balance.tcl)
 export GATE_BALANCE_TCL       = flow/sdg_top/gate_balance.tcl
 export GATE_BALANCE_THRESHOLD = 15           # ps
+export GATE_BALANCE_CELL      = BUFx2_ASAP7_75t_SL
 
 # Leaf buffers whose registers lead the registers' mean get a delay chain
 # ahead of their input as well: the tree builder's repair of long clock wires
