@@ -60,5 +60,21 @@ placement estimate reads the mean about 100 ps later than the routed
 extraction, so only the spread is compared. The 61 chain buffers and 21
 latch buffers add 82 cells.
 
-Not routed here. The release run clean-base3 carries the change to GDS and
-sign-off.
+Second trial, same placement, flow of commit ``025dd5f``: the chains use
+SLVT BUFx2 cells, as the tree does, and their length is measured and set
+again for up to three rounds (one round of BUFx2 chains, in between, had
+overshot leaves by 35 ps, since a chain's first cell's step is not the
+later ones'). Residual lead after the chains, flow log:
+
+  ====================  =============================  =============================
+  Chains                gates (10), slow / fast        register-tree leaves, slow /
+                                                       fast
+  ====================  =============================  =============================
+  BUFx4 RVT, one round  -24.7 to -1.8 / 5.6 to 16.2    -8.9 to +16.8 / -8.3 to +22.6
+  BUFx2 SLVT, fitted    -14.0 to -3.6 / 6.2 to 15.7    -6.3 to +7.3 / -6.9 to +8.7
+  ====================  =============================  =============================
+
+The port registers read about the same (slow -23.5 / +48.8 ps, 1 over;
+fast -27.3 / +70.9 ps, 10 over), the latches 56.6 ps; 25 gate and 129 leaf
+chain cells. ``make signoff`` carries this flow to GDS and sign-off in run
+clean-base3.
