@@ -23,6 +23,10 @@ proc top_repair_figures {tag label} {
     [expr {[sta::worst_slack_cmd min] * 1e12}] $slews $caps]
 }
 
+# Setup repair removes no buffer: in run clean-base3 its first pass removed
+# 41 and took the worst slack from -99.7 ps to -389.0 ps at a slice's input
+# (u_slice7/grp_data[452]), ending at -339.3 ps while its total improved.
+#
 # tag: the log's prefix; setup_margin in ps; slew_margin in percent of the
 # limits (slew and load); setup_passes bounds setup repair (0: no setup repair)
 proc top_repair {tag setup_margin slew_margin setup_passes hold_margin} {
@@ -30,7 +34,8 @@ proc top_repair {tag setup_margin slew_margin setup_passes hold_margin} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   top_repair_figures $tag "after slew repair"
   if {$setup_passes > 0} {
-    repair_timing -setup -max_passes $setup_passes -skip_gate_cloning -setup_margin $setup_margin
+    repair_timing -setup -max_passes $setup_passes -skip_gate_cloning -skip_buffer_removal \
+      -setup_margin $setup_margin
     top_repair_figures $tag "after setup repair"
   }
   if {[info exists ::env(HOLD_DELAY_CELLS)]} {
