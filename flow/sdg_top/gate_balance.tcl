@@ -175,11 +175,40 @@ proc gate_balance_fit {clock entries means registers tag} {
   return $total
 }
 
+# Means over the listed registers, the branches that lead them by the
+# threshold or more at every corner, and their chains (gate_balance_fit).
+# Each branch is {instance sinks source}; stem names a branch's chain.
+proc gate_balance_branches {clock latencies branches registers pin stem threshold_ps tag noun} {
+  set corners [dict keys [lindex [dict values $latencies] 0]]
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [gate_balance_mean $latencies $registers $corner]
+    puts [format "%s: %d %s, %d registers at %.1f ps mean (%s)" \
+      $tag [llength $branches] $noun [llength $registers] [dict get $means $corner] $corner]
+  }
+
+  set entries {}
+  foreach branch $branches {
+    lassign $branch inst sinks source
+    set leads [gate_balance_leads $latencies $means $sinks]
+    if {[tcl::mathfunc::min {*}[dict values $leads]] >= $threshold_ps} {
+      lappend entries [list $inst $pin [$stem $inst] $source $sinks $leads]
+    }
+  }
+  puts "$tag: [llength $entries] $noun lead by $threshold_ps ps or more at every corner"
+  if {![llength $entries]} return
+  set total [gate_balance_fit $clock $entries $means $registers $tag]
+  puts "$tag: $total delay buffers ahead of [llength $entries] $noun"
+}
+
+proc gate_balance_stem {gate} {
+  return "gate_delay_[string map {. _ [ _ ] _ \\ ""} [$gate getName]]"
+}
+
 proc gate_balance {clock threshold_ps} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set latencies [gate_balance_latencies $clock]
-  set corners [dict keys [lindex [dict values $latencies] 0]]
 
   # Each gate's registers, and the registers behind no gate
   set gates {}
@@ -197,32 +226,8 @@ proc gate_balance {clock threshold_ps} {
   dict for {pin times} $latencies {
     if {[lsearch -sorted $gated $pin] < 0} { lappend free $pin }
   }
-  set means {}
-  foreach corner $corners {
-    dict set means $corner [gate_balance_mean $latencies $free $corner]
-    puts [format "gate_balance: %d gates, %d free registers at %.1f ps mean (%s)" \
-      [llength $gates] [llength $free] [dict get $means $corner] $corner]
-  }
-
-  set leading {}
-  foreach entry $gates {
-    lassign $entry gate sinks source
-    set leads [gate_balance_leads $latencies $means $sinks]
-    if {[tcl::mathfunc::min {*}[dict values $leads]] >= $threshold_ps} {
-      lappend leading [list $gate $sinks $source $leads]
-    }
-  }
-  puts "gate_balance: [llength $leading] gates lead by $threshold_ps ps or more at every corner"
-  if {![llength $leading]} return
-
-  set entries {}
-  foreach entry $leading {
-    lassign $entry gate sinks source leads
-    set stem "gate_delay_[string map {. _ [ _ ] _ \\ ""} [$gate getName]]"
-    lappend entries [list $gate CLK $stem $source $sinks $leads]
-  }
-  set total [gate_balance_fit $clock $entries $means $free gate_balance]
-  puts "gate_balance: $total delay buffers ahead of [llength $leading] gates"
+  gate_balance_branches $clock $latencies $gates $free CLK gate_balance_stem $threshold_ps \
+    gate_balance gates
 }
 
 # Leaf buffers delayed to the registers' mean
@@ -243,7 +248,6 @@ proc leaf_balance {clock threshold_ps} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set latencies [gate_balance_latencies $clock]
-  set corners [dict keys [lindex [dict values $latencies] 0]]
 
   # Buffers that drive register clock pins, with those pins
   set leaves {}
@@ -264,29 +268,6 @@ proc leaf_balance {clock threshold_ps} {
     lappend leaves [list $inst $sinks [$input getNet]]
     lappend registers {*}$sinks
   }
-  set means {}
-  foreach corner $corners {
-    dict set means $corner [gate_balance_mean $latencies $registers $corner]
-    puts [format "leaf_balance: %d leaf buffers, %d registers at %.1f ps mean (%s)" \
-      [llength $leaves] [llength $registers] [dict get $means $corner] $corner]
-  }
-
-  set leading {}
-  foreach entry $leaves {
-    lassign $entry leaf sinks source
-    set leads [gate_balance_leads $latencies $means $sinks]
-    if {[tcl::mathfunc::min {*}[dict values $leads]] >= $threshold_ps} {
-      lappend leading [list $leaf $sinks $source $leads]
-    }
-  }
-  puts "leaf_balance: [llength $leading] leaf buffers lead by $threshold_ps ps or more at every corner"
-  if {![llength $leading]} return
-
-  set entries {}
-  foreach entry $leading {
-    lassign $entry leaf sinks source leads
-    lappend entries [list $leaf A [leaf_balance_stem $leaf] $source $sinks $leads]
-  }
-  set total [gate_balance_fit $clock $entries $means $registers leaf_balance]
-  puts "leaf_balance: $total delay buffers ahead of [llength $leading] leaf buffers"
+  gate_balance_branches $clock $latencies $leaves $registers A leaf_balance_stem $threshold_ps \
+    leaf_balance "leaf buffers"
 }
