@@ -9,7 +9,7 @@ and the worst of both corners after the clock tree. Placed rows read the
 placed database, routed rows the sign-off command's extraction. Overflow is the
 placer's estimate for a placed slice and global routing otherwise.
 A DRC figure followed by (n) counts the detailed router's violations after
-its pass n, and "left" those at a stopped route. Runs top-trunk and top-trunk-eco have no sign-off run: their WNS,
+its pass n, and "left" those at a stopped route. Runs top-trunk, top-trunk-eco and top-slew30-eco have no sign-off run: their WNS,
 TNS and hold are the flow's final report, as are those of the top in run
 clean-base; its slice row is the sign-off run's. The rows of runs clean-base2,
 slice-slew30 and top-slew30 are the sign-off runs'.
@@ -52,4 +52,5 @@ slice-slew30        sdg_slice  base      GDS         +14.1     0         +9.3   
 latch-root          sdg_top    base      clock tree  not read  not read  not read   not run                 not run     not read
 top-slew30          sdg_top    base      GDS         -19.6     -140      -23.1      0 (before repair)       clean       8,218
 leaf-balance        sdg_top    base      clock tree  not read  not read  not read   not run                 not run     not read
+top-slew30-eco      sdg_top    base      GDS         -15.4     -149      -13.6      not counted (ECO)       clean (7)   8,537 flow
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
