@@ -12,7 +12,7 @@ A DRC figure followed by (n) counts the detailed router's violations after
 its pass n, and "left" those at a stopped route. Runs top-trunk, top-trunk-eco and top-slew30-eco have no sign-off run: their WNS,
 TNS and hold are the flow's final report, as are those of the top in run
 clean-base; its slice row is the sign-off run's. The rows of runs clean-base2,
-slice-slew30 and top-slew30 are the sign-off runs'.
+slice-slew30, top-slew30 and clean-base3 are the sign-off runs'.
 The ECO's global route of run top-trunk-eco2 allowed congestion without
 counting it, and its full detailed route cleared it. The DRC of runs top-route-hb,
 top-port-hold and top-trunk-eco2 is the sign-off check's, on the 328 windows it sampled of the
@@ -53,4 +53,6 @@ latch-root          sdg_top    base      clock tree  not read  not read  not rea
 top-slew30          sdg_top    base      GDS         -19.6     -140      -23.1      0 (before repair)       clean       8,218
 leaf-balance        sdg_top    base      clock tree  not read  not read  not read   not run                 not run     not read
 top-slew30-eco      sdg_top    base      GDS         -15.4     -149      -13.6      not counted (ECO)       clean (7)   8,537 flow
+clean-base3 (slice) sdg_slice  base      GDS         +14.1     0         +9.3       0                       clean       4,455
+clean-base3 (top)   sdg_top    base      GDS         -40.6     -295      -16.1      0 (before repair)       clean       8,175
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
