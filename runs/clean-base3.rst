@@ -132,9 +132,11 @@ chain inputs ``scan_in[12]`` and ``scan_in[13]`` (the worst, as at SS and
 TT) and two ``axi_rlast`` into the burst queue's read pointer. The clock slew misses are no
 longer on the lockup latches: 30 of the 99 pins hang on
 ``clkbuf_leaf_24_clk_core_regs``, whose 30 registers spread over x = 360
-to 491 um along the spine, 28 on ``clkbuf_leaf_27``; the tree builder
-clustered them so, with the 20 um cluster diameter set. Not yet looked
-into.
+to 491 um along the spine, 28 on ``clkbuf_leaf_27``. They were that wide after the tree
+already (clock tree database): ``clkbuf_leaf_24``, ``_27`` and ``_37``
+drive 30 registers each over 94 to 131 um of the spine,
+``clkbuf_leaf_7`` 31 over 93 um, with the tree's cluster diameter set to
+20 um.
 
 Project checks
 ==============

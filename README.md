@@ -139,8 +139,12 @@ off, the top ends open.
 - Top clock slew: 99 register clock pins over 60 ps at TT, up to 96.7 ps
   (run clean-base3). 30 hang on `clkbuf_leaf_24_clk_core_regs`, whose
   registers spread over x = 360 to 491 um along the spine, and 28 on
-  `clkbuf_leaf_27`; the tree builder clustered them so with its 20 um
-  diameter set. The lockup latches, which led this check in run top-slew30
+  `clkbuf_leaf_27`. The leaves were already that wide after the tree:
+  `clkbuf_leaf_24`, `_27` and `_37` drive 30 registers each over 94 to
+  131 um of the spine (x = 358 to 491 um), `clkbuf_leaf_7` 31 over x = 15
+  to 108 um, although the tree is built with a 20 um cluster diameter
+  (`CTS_ARGS`). Not yet tried: a smaller cluster size, or a buffer beside
+  far groups of registers as beside the latches. The lockup latches, which led this check in run top-slew30
   (137.7 ps), now pass: each latch more than 25 um from its clock driver
   gets a buffer beside it (commit `094bc72`).
 - Top slew: 9 pins at SS (372.1 ps) and 13 at FF over 320 ps (run
