@@ -143,8 +143,10 @@ off, the top ends open.
   `clkbuf_leaf_24`, `_27` and `_37` drive 30 registers each over 94 to
   131 um of the spine (x = 358 to 491 um), `clkbuf_leaf_7` 31 over x = 15
   to 108 um, although the tree is built with a 20 um cluster diameter
-  (`CTS_ARGS`). Not yet tried: a smaller cluster size, or a buffer beside
-  far groups of registers as beside the latches. The lockup latches, which led this check in run top-slew30
+  (`CTS_ARGS`). Cutting such leaves after the tree (trial run leaf-split,
+  not in the flow) took the worst register clock slew from 90.4 to 66.3 ps
+  at the clock tree but left registers of a cut leaf up to 194 ps late.
+  Not yet tried: a smaller cluster size for the tree builder. The lockup latches, which led this check in run top-slew30
   (137.7 ps), now pass: each latch more than 25 um from its clock driver
   gets a buffer beside it (commit `094bc72`).
 - Top slew: 9 pins at SS (372.1 ps) and 13 at FF over 320 ps (run
