@@ -205,7 +205,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the slice flow through placement with its placed-report gate and floorplan check,
 the checks' own failure on bad inputs, the placed slice's views, and
 `signoff run --early` on the placed slice and on the top's synthesized netlist.
-It took 16 minutes in a clean clone (commit `ac69349`) while other runs shared the machine.
+It took 17 minutes in a clean clone with an empty HOME (commit `351a5c4`) while other runs shared the machine.
 
 Other targets:
 
