@@ -131,11 +131,13 @@ off, the top ends open.
   than the margin allowed; 5 are the merge queue into the gather (-31.5
   ps), the miss of run top-slew30 (-19.6 ps there).
 - Top hold at FF, 74 endpoints up to -15.1 ps (run clean-base3): 70 are
-  the parser's group data into the first slices' inputs (up to -10.1 ps),
-  two the chain inputs `scan_in[12]` and `scan_in[13]` into merge data
-  registers' scan inputs (-16.1 ps and -7.0 ps at SS), two `axi_rlast` into the
-  burst queue. Not yet looked into; the `axi_arready` miss of run
-  top-slew30 (-23.1 ps) is gone with the balanced leaves.
+  the parser's group data into the inputs of slices 0 to 3 (up to
+  -10.1 ps), whose clock arrives 22 to 24 ps after the top's registers'
+  mean at the fast corner (level checks); two the chain inputs
+  `scan_in[12]` and `scan_in[13]` into merge data registers' scan inputs
+  (-16.1 ps and -7.0 ps at SS); two `axi_rlast` into the burst queue. The
+  `axi_arready` miss of run top-slew30 (-23.1 ps) is gone with the
+  balanced leaves.
 - Top clock slew: 99 register clock pins over 60 ps at TT, up to 96.7 ps
   (run clean-base3). 30 hang on `clkbuf_leaf_24_clk_core_regs`, whose
   registers spread over x = 360 to 491 um along the spine, and 28 on
@@ -146,8 +148,8 @@ off, the top ends open.
   (`CTS_ARGS`). Cutting such leaves after the tree (trial run leaf-split,
   not in the flow) took the worst register clock slew from 90.4 to 66.3 ps
   at the clock tree but left registers of a cut leaf up to 194 ps late.
-  Not yet tried: a smaller cluster size for the tree builder. The lockup latches, which led this check in run top-slew30
-  (137.7 ps), now pass: each latch more than 25 um from its clock driver
+  Not yet tried: a smaller cluster size for the tree builder. The lockup
+  latches, which led this check in run top-slew30 (137.7 ps), now pass: each latch more than 25 um from its clock driver
   gets a buffer beside it (commit `094bc72`).
 - Top slew: 9 pins at SS (372.1 ps) and 13 at FF over 320 ps (run
   clean-base3).
