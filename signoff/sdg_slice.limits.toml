@@ -29,3 +29,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 2.0   # each SRAM at full load
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 150.066 x 93.960 um base slice,
+max = 14101                        # 48% utilization after the strip

@@ -1,7 +1,8 @@
 # sdg_top: the top level, with eight sdg_slice partitions
 kind = "block"
 kit = "asap7"
-cells = 32000                      # twice the top's own 16,000-cell estimate
+cells = 80000                      # twice the top's own logic at synthesis, about 40,000 cells
+                                   # (the 16,000-cell estimate, corrected at trial synthesis)
 
 [timing]
 max_delay_ns = 0.938               # one core period
@@ -74,3 +75,7 @@ max = 32
 [[goal]]
 figure = "bench_latency_cycles"    # AXI beat to state bus, without contention
 max = 12
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 634.6 x 261.6 um base die
+max = 166012
