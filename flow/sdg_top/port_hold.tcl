@@ -11,9 +11,13 @@
 # HB4xp67 drove five loads at a 351 ps slew and took the beat register to
 # -217 ps at global route (run top-grt-hb).
 #
-# Here each load of a forked port that fails hold gets delay cells of its
+# Here each load of an input port that fails hold gets delay cells of its
 # own, placed by the load and sized up only while the load's own setup slack
-# stays above the margin. Hold repair then does the rest.
+# stays above the margin. Hold repair then does the rest. Ports with one
+# load are taken too: hold repair inserts one cell type alone (the one with
+# the most delay per area), which overshoots a small shortfall by up to
+# 100 ps of setup at the slow corner. It runs after the tree and again on
+# the global routes, ahead of hold repair (repair.tcl).
 
 proc port_hold_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -89,7 +93,7 @@ proc port_hold {hold_margin setup_margin cells} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend iterms $iterm }
     }
-    if {[llength $iterms] < 2} continue
+    if {![llength $iterms]} continue
     set failing {}
     foreach iterm $iterms {
       lassign [port_hold_slacks [port_hold_pin $iterm]] hold setup
@@ -104,6 +108,6 @@ proc port_hold {hold_margin setup_margin cells} {
       incr total $added
     }
   }
-  puts "port_hold: $forks forked ports, $loads loads failing hold, $total delay cells,\
+  puts "port_hold: $forks ports, $loads loads failing hold, $total delay cells,\
     $setup_bound loads left to hold repair for want of setup slack"
 }

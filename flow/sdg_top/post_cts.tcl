@@ -131,6 +131,9 @@ proc repair_timing_helper {args} {
   if {[info exists ::env(LEAF_BALANCE_THRESHOLD)] && ![info exists ::leaf_balanced]} {
     set ::leaf_balanced 1
     leaf_balance clk_core $::env(LEAF_BALANCE_THRESHOLD)
+    if {[info exists ::slice_clock_detached]} {
+      slice_clock_refit clk_core clk_core
+    }
     source $::env(BLOCK_SDC)
     if {[info exists ::env(FLOW_EXCEPTIONS_SDC)]} {
       source $::env(FLOW_EXCEPTIONS_SDC)

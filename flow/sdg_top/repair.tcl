@@ -41,6 +41,17 @@ proc top_repair {tag setup_margin slew_margin setup_passes hold_margin} {
   if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
+  # Input ports' loads first get graded delay cells of their own
+  # (port_hold.tcl), on these parasitics as after the tree: the repair below
+  # inserts one cell type alone, chosen by delay per area, and put an
+  # HB4xp67 (49 ps at the fast corner, 115 ps at the slow one) ahead of the
+  # capture's beat register for a 2.7 ps shortfall, which then missed setup
+  # by 40.6 ps at sign-off with 183 ps of hold slack at the slow corner and
+  # 71.6 ps at the fast one (run clean-base3)
+  if {[info exists ::env(PORT_HOLD_TCL)]} {
+    if {[info commands port_hold] eq ""} { source $::env(PORT_HOLD_TCL) }
+    port_hold $hold_margin $::env(PORT_HOLD_SETUP_MARGIN) $::env(PORT_HOLD_CELLS)
+  }
   repair_timing -hold -hold_margin $hold_margin -max_utilization 90
   if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]

@@ -33,8 +33,19 @@ export SLICE_CLOCK_TCL        = flow/sdg_top/slice_clock.tcl
 # stopped at -121 ps (run top-route-base); at 20 um it stopped at -52.7 ps
 # (run top-cts-d20), both with BUFx2 alone. CTS_ARGS replaces the builder's
 # separate settings, so the diameter is a flag here.
+#
+# Leaves of ten sinks at most: the builder scales x and y of a net's sinks
+# each to its own span before it clusters, and takes the diameter against
+# the smaller span, so on the register tree's 413 x 49 um spine region 20 um
+# allowed about 170 um along x. With the size left open it bounds a leaf by
+# its load alone: leaves of 30 registers over 94 to 131 um, 99 register
+# clock pins over the 60 ps clock slew at sign-off and a merge register
+# 54 ps after the registers' mean (run clean-base3). With both bounds set
+# the load bound is off: at the clock tree the register clock pins over
+# 60 ps at the slow corner went from 97 to 7 (worst 87.2 to 84.4 ps) on the
+# same placement, with 138 register-tree leaves for 53 (run cts-size10).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_max_diameter 20 \
+                                -sink_clustering_max_diameter 20 -sink_clustering_size 10 \
                                 -macro_clustering_max_diameter 20 -macro_clustering_size 4 \
                                 -buf_list BUFx12f_ASAP7_75t_SL
 

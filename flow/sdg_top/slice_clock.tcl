@@ -80,10 +80,20 @@ proc slice_clock_trunk {port} {
   }
   set centre [slice_clock_buffer slice_clock_centre $::slice_clock_buffer $centre_x $spine_y $net]
 
+  # The centre drove both halves' 160 um wires alone, with 171 ps of slew
+  # at the west half's buffer and that half 14 ps later than the east at the
+  # slow corner (run clean-base3): each half's run gets repeaters at the
+  # trunk's span
   set half [expr {[llength $xs] / 2}]
   foreach side {west east} side_xs [list [lrange $xs 0 [expr {$half - 1}]] [lrange $xs $half end]] {
     set middle_x [expr {([lindex $side_xs 0] + [lindex $side_xs end]) / 2.0}]
-    set middle [slice_clock_buffer slice_clock_$side $::slice_clock_buffer $middle_x $spine_y $centre]
+    set run $centre
+    set side_steps [expr {int(ceil(abs($middle_x - $centre_x) / $::slice_clock_span))}]
+    for {set index 1} {$index < $side_steps} {incr index} {
+      set x [expr {$centre_x + ($middle_x - $centre_x) * $index / double($side_steps)}]
+      set run [slice_clock_buffer slice_clock_${side}_run_$index $::slice_clock_buffer $x $spine_y $run]
+    }
+    set middle [slice_clock_buffer slice_clock_$side $::slice_clock_buffer $middle_x $spine_y $run]
     foreach column_x $side_xs {
       set tap [slice_clock_buffer slice_clock_tap_[expr {int($column_x)}] $::slice_clock_buffer $column_x $spine_y $middle]
       foreach name [dict get $columns $column_x] {
@@ -204,7 +214,57 @@ proc slice_clock_attach {clock port corners} {
     }
   }
   slice_clock_chain $port $best_count
+  set ::slice_clock_count $best_count
+  set ::slice_clock_insertions $insertions
   puts [format "slice_clock: %d delay buffers ahead of the top's tree, %.1f ps predicted residual" $best_count $best_residual]
   global_connect
   slice_clock_offsets $clock $insertions
+}
+
+# ----------------------------------------------------------------------------
+# After the top's tree is balanced: the chain's length measured again
+# ----------------------------------------------------------------------------
+
+# The chain's length is predicted from the step of two buffers, but the
+# step is not linear: six buffers, predicted to leave 2.7 ps (slow) and
+# 15.9 ps (fast), left the slices 26.8 and 26.3 ps after the registers' mean
+# at the tree (run clean-base3), and the leaves' balancing moves the mean
+# afterwards. Here the chain is made one buffer longer or shorter while the
+# measured worst offset of both corners falls, after the leaves are
+# balanced; the chain sits ahead of the whole tree, so it moves every
+# register alike and leaves the balance of gates and leaves as it is.
+proc slice_clock_worst {offsets} {
+  set worst 0.0
+  dict for {corner offset} $offsets { set worst [expr {max($worst, abs($offset))}] }
+  return $worst
+}
+
+proc slice_clock_refit {clock port} {
+  if {![info exists ::slice_clock_count]} { error "slice_clock: refit before the chain" }
+  set count $::slice_clock_count
+  set offsets [slice_clock_offsets $clock $::slice_clock_insertions]
+  set worst [slice_clock_worst $offsets]
+  puts [format "slice_clock: refit from %d buffers, worst offset %.1f ps" $count $worst]
+  for {set round 0} {$round < 6} {incr round} {
+    set sum 0.0
+    dict for {corner offset} $offsets { set sum [expr {$sum + $offset}] }
+    # Slices late: a longer chain delays the top's registers towards them
+    set next [expr {$sum > 0 ? $count + 1 : $count - 1}]
+    if {$next < 0} break
+    slice_clock_chain $port $next
+    global_connect
+    set next_offsets [slice_clock_offsets $clock $::slice_clock_insertions]
+    set next_worst [slice_clock_worst $next_offsets]
+    if {$next_worst >= $worst} {
+      slice_clock_chain $port $count
+      global_connect
+      break
+    }
+    set count $next
+    set offsets $next_offsets
+    set worst $next_worst
+  }
+  set ::slice_clock_count $count
+  set final [slice_clock_offsets $clock $::slice_clock_insertions]
+  puts [format "slice_clock: refit to %d buffers, worst offset %.1f ps" $count [slice_clock_worst $final]]
 }
