@@ -9,6 +9,7 @@
 #   2. the slice to GDS and its views   | the top to placement, bump file
 #   3. the top's clock tree to GDS      | the slice's sign-off run
 #   4. the top's sign-off run, then the project's own checks
+#   5. after the last revision, the pin comparison of the two routed tops
 #
 # A revision's steps follow each other; revisions follow each other.
 set -uo pipefail
@@ -80,6 +81,10 @@ for revision in $REVISIONS; do
     verdict "signoff_top_$revision" signoff run signoff/sdg_top.toml -D revision="$revision"
     step "project_checks_$revision" make project-checks REVISION="$revision"
 done
+
+# 5. Kept edges and slice pins between the revisions' routed databases. A
+# revision without its final top fails the comparison.
+step pin_compare make pin-compare
 
 echo
 failed=$(cd "$LOGS" && ls -- *.failed 2>/dev/null | sed 's/\.failed$//' | tr '\n' ' ')

@@ -1,9 +1,25 @@
 # ============================================================================
 # check_top_floorplan.py : top floorplan rules, per revision and between
 # ============================================================================
-# Run with OpenROAD's Python:
-#   openroad -python -exit flow/sdg_top/check_top_floorplan.py BASE.odb [STRIP.odb]
-# A database's revision follows from its die height.
+"""Usage, under OpenROAD's Python (openroad -python -exit):
+  check_top_floorplan.py BASE.odb [STRIP.odb] [--slices BASE_SLICE.odb STRIP_SLICE.odb]
+  check_top_floorplan.py --move-pin PIN --write BAD.odb GOOD.odb
+
+The same rules hold for placed and routed tops. A database's revision
+follows from its die height.
+"""
+# Top pins are compared in die coordinates. West, east and south pins must
+# be equal, and north pins equal after moving by the difference of the die
+# heights.
+#
+# Slice pins are compared from the lower left corner of the slice's own die,
+# which lies on its spine edge. The strip revision removes rows at the far
+# edge, so a pin that keeps its place on the spine edge keeps these
+# coordinates. A reference at the far edge or at the centre would move every
+# pin by the removed height. Supply pins are left out, because the shorter
+# slice has fewer supply straps.
+import argparse
+import collections
 import os
 import re
 import sys
@@ -48,8 +64,11 @@ def microns(block, value):
 
 
 def load(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL no database {path}")
     db = odb.dbDatabase.create()
-    odb.read_db(db, path)
+    if odb.read_db(db, path) is None or db.getChip() is None:
+        raise SystemExit(f"FAIL cannot read {path}")
     return db, db.getChip().getBlock()
 
 
@@ -61,23 +80,45 @@ def revision_of(block):
     raise SystemExit(f"die height {height} um matches no revision")
 
 
+# Shapes are (layer, x0, y0, x1, y1) in database units from the die's lower
+# left corner, and the box bounds them all in um
+Pin = collections.namedtuple("Pin", "box layers shapes")
+
+
 def pins(block):
-    """name: (edge coordinate list, layer set, box in um)"""
+    die = block.getDieArea()
     found = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         layers = set()
         box = None
+        shapes = []
         for bpin in bterm.getBPins():
             for shape in bpin.getBoxes():
                 layers.add(shape.getTechLayer().getName())
+                shapes.append((shape.getTechLayer().getName(),
+                               shape.xMin() - die.xMin(), shape.yMin() - die.yMin(),
+                               shape.xMax() - die.xMin(), shape.yMax() - die.yMin()))
                 rect = (microns(block, shape.xMin()), microns(block, shape.yMin()),
                         microns(block, shape.xMax()), microns(block, shape.yMax()))
                 box = rect if box is None else (min(box[0], rect[0]), min(box[1], rect[1]),
                                                 max(box[2], rect[2]), max(box[3], rect[3]))
-        found[bterm.getName()] = (box, layers)
+        found[bterm.getName()] = Pin(box, layers, tuple(sorted(shapes)))
     return found
+
+
+def shape_text(dbu, shapes):
+    return ", ".join(f"{layer} ({x0 / dbu:g} {y0 / dbu:g}) ({x1 / dbu:g} {y1 / dbu:g})"
+                     for layer, x0, y0, x1, y1 in shapes) or "no shape"
+
+
+def differences(dbu, names, pins_a, pins_b):
+    if not names:
+        return ""
+    first = names[0]
+    return (f"; {len(names)} differ: {names[:8]}; {first} "
+            f"{shape_text(dbu, pins_a[first].shapes)} against {shape_text(dbu, pins_b[first].shapes)}")
 
 
 def edge_of(block, box):
@@ -169,23 +210,35 @@ def check_revision(checker, path):
     # Pins: sides, layers, bands and channels
     band = floorplan.common_band()
     placed = pins(block)
-    wrong_side = [n for n, (box, layers) in placed.items() if edge_of(block, box) != expected_side(n)]
+    wrong_side = [n for n, (box, layers, shapes) in placed.items() if edge_of(block, box) != expected_side(n)]
     checker.check(not wrong_side, f"{len(placed)} pins on their edges" + (f"; wrong: {wrong_side[:8]}" if wrong_side else ""))
 
-    high = [n for n, (box, layers) in placed.items() if not layers <= SIGNAL_LAYERS]
+    high = [n for n, (box, layers, shapes) in placed.items() if not layers <= SIGNAL_LAYERS]
     checker.check(not high, f"pins on {sorted(SIGNAL_LAYERS)} only" + (f"; not: {high[:8]}" if high else ""))
 
+    # The strip is the band that the base die has beyond the strip die's
+    # north edge. A west, east or south pin in it could not keep its place.
+    dbu = block.getDbUnitsPerMicron()
+    strip = (min(size[1] for size in floorplan.DIE.values()), max(size[1] for size in floorplan.DIE.values()))
+    strip_low = round(strip[0] * dbu)
+    kept = [n for n, pin in placed.items()
+            if expected_side(n) in ("W", "E", "S") or edge_of(block, pin.box) in ("W", "E", "S")]
+    in_strip = [n for n in kept if any(shape[4] > strip_low for shape in placed[n].shapes)]
+    checker.check(kept and not in_strip,
+                  f"{len(kept)} west, east and south pins below the strip, {strip[0]} to {strip[1]} um"
+                  + (f"; in it: {in_strip[:8]}" if in_strip else ""))
+
     axi = {n: v for n, v in placed.items() if n.startswith("axi_")}
-    outside = [n for n, (box, layers) in axi.items()
+    outside = [n for n, (box, layers, shapes) in axi.items()
                if box[1] < band[0] - TOLERANCE or box[3] > band[1] + TOLERANCE]
     checker.check(axi and not outside,
                   f"{len(axi)} AXI pins inside the spine band of every revision, {band[0]} to {band[1]} um"
                   + (f"; outside: {outside[:8]}" if outside else ""))
-    off_layer = [n for n, (box, layers) in axi.items() if not layers <= {"M4", "M6"}]
+    off_layer = [n for n, (box, layers, shapes) in axi.items() if not layers <= {"M4", "M6"}]
     checker.check(not off_layer, "AXI pins on M4 and M6" + (f"; not: {off_layer[:8]}" if off_layer else ""))
 
     sb = {n: v for n, v in placed.items() if n.startswith("sb_")}
-    outside = [n for n, (box, layers) in sb.items()
+    outside = [n for n, (box, layers, shapes) in sb.items()
                if box[1] < spine[0] - TOLERANCE or box[3] > spine[1] + TOLERANCE]
     checker.check(sb and not outside, f"{len(sb)} state bus pins at the spine")
 
@@ -207,7 +260,7 @@ def check_revision(checker, path):
             checker.check(False, f"{label}: channel not found")
             continue
         low, high_x = channel_of[channel]
-        outside = [n for n, (box, layers) in group.items() if box[0] < low or box[2] > high_x]
+        outside = [n for n, (box, layers, shapes) in group.items() if box[0] < low or box[2] > high_x]
         checker.check(group and not outside, f"{len(group)} {label} over the {channel} channel, {low:.3f} to {high_x:.3f} um")
 
     # Keep-outs: no top cell on a slice or its halo
@@ -262,50 +315,143 @@ def check_revision(checker, path):
             latches += 1
     checker.check(scan_flops > 0 and open_inputs == 0, f"{scan_flops} scan flops, {open_inputs} with SI or SE open")
     checker.check(latches == LOCKUP_LATCHES, f"{latches} lockup latches ({LOCKUP_LATCHES})")
-    return revision, placed, microns(block, die.dy())
+
+    result = {"path": path, "revision": revision, "pins": placed, "dbu": dbu, "height": die.dy()}
+    odb.dbDatabase.destroy(db)
+    return result
 
 
 # ----------------------------------------------------------------------------
-# Between revisions: kept edges equal, north pins moved down only
+# Between revisions: kept edges equal, north pins moved with the north edge
 # ----------------------------------------------------------------------------
 def compare(checker, first, second):
-    (rev_a, pins_a, height_a), (rev_b, pins_b, height_b) = first, second
-    print(f"== pins of {rev_a} against {rev_b}")
-    checker.check(set(pins_a) == set(pins_b), f"same {len(pins_a)} ports")
-    shift = height_b - height_a
-    moved = []
+    print(f"== pins of {first['path']} ({first['revision']}) against {second['path']} ({second['revision']})")
+    if not checker.check(first["dbu"] == second["dbu"], f"database units {first['dbu']} and {second['dbu']} per um"):
+        return
+    dbu = first["dbu"]
+    pins_a, pins_b = first["pins"], second["pins"]
+    only = sorted(set(pins_a) ^ set(pins_b))
+    checker.check(not only, f"same {len(pins_a)} ports" + (f"; on one side only: {only[:8]}" if only else ""))
+
+    # North pins follow the north edge, by the difference of the die heights
+    shift = second["height"] - first["height"]
+    kept_differ = []
+    north_differ = []
     for name in sorted(set(pins_a) & set(pins_b)):
-        box_a, layers_a = pins_a[name]
-        box_b, layers_b = pins_b[name]
-        side = expected_side(name)
-        if side == "N":
-            same = layers_a == layers_b and abs(box_a[0] - box_b[0]) < 1e-6 and abs(box_a[2] - box_b[2]) < 1e-6 \
-                and abs(box_b[1] - box_a[1] - shift) < 1e-3
-        else:
-            same = layers_a == layers_b and all(abs(p - q) < 1e-6 for p, q in zip(box_a, box_b))
-        if not same:
-            moved.append(name)
-    checker.check(not moved, "west, east and south pins equal; north pins keep x and layer"
-                  + (f"; differ: {moved[:8]}" if moved else ""))
-    north_a = [n for n, _ in sorted(((n, v[0][0]) for n, v in pins_a.items() if expected_side(n) == "N"), key=lambda p: p[1])]
-    north_b = [n for n, _ in sorted(((n, v[0][0]) for n, v in pins_b.items() if expected_side(n) == "N"), key=lambda p: p[1])]
+        if expected_side(name) == "N":
+            expected = tuple(sorted((layer, x0, y0 + shift, x1, y1 + shift)
+                                    for layer, x0, y0, x1, y1 in pins_a[name].shapes))
+            if pins_b[name].shapes != expected:
+                north_differ.append(name)
+        elif pins_b[name].shapes != pins_a[name].shapes:
+            kept_differ.append(name)
+
+    kept_count = sum(1 for name in pins_a if expected_side(name) != "N")
+    checker.check(not kept_differ, f"{kept_count} west, east and south pins equal in position and layer"
+                  + differences(dbu, kept_differ, pins_a, pins_b))
+    checker.check(not north_differ,
+                  f"{len(pins_a) - kept_count} north pins keep x and layer, {shift / dbu:g} um with the north edge"
+                  + differences(dbu, north_differ, pins_a, pins_b))
+
+    def north_order(found):
+        return [n for n, _ in sorted(((n, pin.box[0]) for n, pin in found.items() if expected_side(n) == "N"),
+                                     key=lambda item: (item[1], item[0]))]
+
+    north_a, north_b = north_order(pins_a), north_order(pins_b)
     checker.check(north_a == north_b, f"north pin order equal ({len(north_a)} pins)")
     order = sorted((n for n in north_a if n.startswith("tile_desc")), key=bus_key)
-    positions = [pins_a[n][0][0] for n in order]
+    positions = [pins_a[n].box[0] for n in order]
     checker.check(positions == sorted(positions), "tile_desc bits in rising x order")
 
 
-def main(paths):
+# ----------------------------------------------------------------------------
+# Slices of the two revisions: same signal pins from the spine edge
+# ----------------------------------------------------------------------------
+def slice_pins(checker, path):
+    db, block = load(path)
+    die = block.getDieArea()
+    found = pins(block)
+    off_edge = sorted(n for n, pin in found.items() if not pin.shapes or min(shape[2] for shape in pin.shapes) != 0)
+    checker.check(found and not off_edge,
+                  f"{path}: {len(found)} slice pins on the spine edge, {microns(block, die.dx()):g} x "
+                  f"{microns(block, die.dy()):g} um" + (f"; elsewhere: {off_edge[:8]}" if off_edge else ""))
+    result = {"path": path, "pins": found, "dbu": block.getDbUnitsPerMicron(), "width": die.dx(), "height": die.dy()}
+    odb.dbDatabase.destroy(db)
+    return result
+
+
+def compare_slices(checker, first_path, second_path):
+    print(f"== slice pins of {first_path} against {second_path}")
+    first, second = slice_pins(checker, first_path), slice_pins(checker, second_path)
+    if not checker.check(first["dbu"] == second["dbu"], f"database units {first['dbu']} and {second['dbu']} per um"):
+        return
+    dbu = first["dbu"]
+    removed = (first["height"] - second["height"]) / dbu
+    checker.check(first["width"] == second["width"],
+                  f"slice width {first['width'] / dbu:g} and {second['width'] / dbu:g} um, "
+                  f"{removed:g} um of height removed ({removed / floorplan.ROW_HEIGHT:g} rows)")
+    pins_a, pins_b = first["pins"], second["pins"]
+    only = sorted(set(pins_a) ^ set(pins_b))
+    checker.check(not only, f"same {len(pins_a)} slice pins" + (f"; on one side only: {only[:8]}" if only else ""))
+    differ = [n for n in sorted(set(pins_a) & set(pins_b)) if pins_a[n].shapes != pins_b[n].shapes]
+    checker.check(not differ, "slice pins equal in layer and shape from the spine edge"
+                  + differences(dbu, differ, pins_a, pins_b))
+
+
+# ----------------------------------------------------------------------------
+# Negative test input: one pin moved along its edge by one routing track
+# ----------------------------------------------------------------------------
+def move_pin(good, name, bad):
+    db, block = load(good)
+    bterm = block.findBTerm(name)
+    if bterm is None or not bterm.getBPins():
+        raise SystemExit(f"FAIL no placed pin {name} in {good}")
+    die = block.getDieArea()
+    for bpin in bterm.getBPins():
+        for shape in list(bpin.getBoxes()):
+            layer = shape.getTechLayer()
+            grid = block.findTrackGrid(layer)
+            if grid is None:
+                raise SystemExit(f"FAIL no routing tracks on {layer.getName()}")
+            # Along the west and east edges the pin moves in y, on the north
+            # and south edges in x
+            along_y = shape.xMin() == die.xMin() or shape.xMax() == die.xMax()
+            pattern = grid.getGridPatternY(0) if along_y else grid.getGridPatternX(0)
+            step = pattern[2]
+            odb.dbBox_create(bpin, layer,
+                             shape.xMin() + (0 if along_y else step), shape.yMin() + (step if along_y else 0),
+                             shape.xMax() + (0 if along_y else step), shape.yMax() + (step if along_y else 0))
+            print(f"{name}: {shape.getTechLayer().getName()} moved by {step / block.getDbUnitsPerMicron():g} um "
+                  f"in {'y' if along_y else 'x'}")
+            odb.dbBox_destroy(shape)
+    odb.write_db(db, bad)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="top floorplan rules, per revision and between")
+    parser.add_argument("databases", nargs="+", help="placed or routed top of one or two revisions")
+    parser.add_argument("--slices", nargs=2, metavar=("BASE", "STRIP"), help="the slices of the two revisions")
+    parser.add_argument("--move-pin", metavar="PIN", help="write a copy of the database with PIN moved by one track")
+    parser.add_argument("--write", metavar="BAD.odb", help="the copy written by --move-pin")
+    arguments = parser.parse_args()
+
+    if arguments.move_pin:
+        if not arguments.write or len(arguments.databases) != 1:
+            parser.error("--move-pin takes one database and --write")
+        move_pin(arguments.databases[0], arguments.move_pin, arguments.write)
+        return 0
+    if len(arguments.databases) > 2:
+        parser.error("at most two databases")
+
     checker = Checker()
-    results = [check_revision(checker, path) for path in paths]
+    results = [check_revision(checker, path) for path in arguments.databases]
     if len(results) == 2:
         compare(checker, results[0], results[1])
+    if arguments.slices:
+        compare_slices(checker, *arguments.slices)
     print(f"{checker.failures} failed" if checker.failures else "all floorplan checks passed")
     return 1 if checker.failures else 0
 
 
 if __name__ == "__main__":
-    arguments = [a for a in sys.argv[1:] if a.endswith(".odb")]
-    if not arguments:
-        raise SystemExit("usage: check_top_floorplan.py BASE.odb [STRIP.odb]")
-    sys.exit(main(arguments))
+    sys.exit(main())

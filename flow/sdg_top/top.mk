@@ -57,7 +57,7 @@ TOP_SYNTH_VIEWS     ?= build/sdg_slice/base/views_placed
 TOP_FINAL_IN         = $(TOP_ROUTE_CONFIG) flow/sdg_top/pre_final_report.tcl $(TOP_SLICE_GDS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco-repair top-eco top-check top-image \
-        top-congestion top-bumps
+        top-congestion top-bumps pin-compare pin-compare-self-test
 
 # ============================================================================
 # Synthesis: one netlist for both revisions, the slices as black boxes
@@ -148,6 +148,43 @@ TOP_PLACED_BOTH      = $(foreach revision,base strip,$(TOP_BUILD)/$(revision)/pl
 
 top-check:
 	$(OPENROAD) -python -exit flow/sdg_top/check_top_floorplan.py $(TOP_PLACED_BOTH)
+
+# The routed tops and slices of both revisions under the same rules, and
+# the pins compared between them
+PIN_COMPARE_REVISIONS  ?= base strip
+PIN_COMPARE_TOPS        = $(foreach revision,$(PIN_COMPARE_REVISIONS),$(TOP_BUILD)/$(revision)/results/asap7/sdg_top/$(revision)/6_final.odb)
+PIN_COMPARE_SLICES      = $(foreach revision,$(PIN_COMPARE_REVISIONS),build/sdg_slice/$(revision)/results/asap7/sdg_slice/$(revision)/6_final.odb)
+
+pin-compare:
+	$(OPENROAD) -python -exit -no_splash flow/sdg_top/check_top_floorplan.py $(PIN_COMPARE_TOPS) \
+	  --slices $(PIN_COMPARE_SLICES)
+
+# A copy of the routed base top with one west pin one track higher must fail
+# the comparison against the original, on that pin and nothing else. So must
+# a copy of the routed base slice with one pin a track further east.
+PIN_SELF_TEST           = $(TOP_BUILD)/pin_compare_self_test
+PIN_SELF_TEST_PIN       = axi_rid[0]
+PIN_SELF_TEST_TOP       = $(TOP_BUILD)/base/results/asap7/sdg_top/base/6_final.odb
+PIN_SELF_TEST_SLICE_PIN = ctl_clear
+PIN_SELF_TEST_SLICE     = build/sdg_slice/base/results/asap7/sdg_slice/base/6_final.odb
+
+pin-compare-self-test:
+	mkdir -p $(PIN_SELF_TEST)
+	$(OPENROAD) -python -exit -no_splash flow/sdg_top/check_top_floorplan.py $(PIN_SELF_TEST_TOP) \
+	  --move-pin '$(PIN_SELF_TEST_PIN)' --write $(PIN_SELF_TEST)/moved_pin.odb
+	! $(OPENROAD) -python -exit -no_splash flow/sdg_top/check_top_floorplan.py $(PIN_SELF_TEST_TOP) \
+	  $(PIN_SELF_TEST)/moved_pin.odb --slices $(PIN_SELF_TEST_SLICE) $(PIN_SELF_TEST_SLICE) > $(PIN_SELF_TEST)/compare.log
+	rm -f $(PIN_SELF_TEST)/moved_pin.odb
+	test "$$(grep -c '^FAIL' $(PIN_SELF_TEST)/compare.log)" = 1
+	grep -E '^FAIL [0-9]+ west, east and south pins equal' $(PIN_SELF_TEST)/compare.log | \
+	  grep -qF "['$(PIN_SELF_TEST_PIN)']"
+	$(OPENROAD) -python -exit -no_splash flow/sdg_top/check_top_floorplan.py $(PIN_SELF_TEST_SLICE) \
+	  --move-pin '$(PIN_SELF_TEST_SLICE_PIN)' --write $(PIN_SELF_TEST)/moved_slice_pin.odb
+	! $(OPENROAD) -python -exit -no_splash flow/sdg_top/check_top_floorplan.py $(PIN_SELF_TEST_TOP) \
+	  --slices $(PIN_SELF_TEST_SLICE) $(PIN_SELF_TEST)/moved_slice_pin.odb > $(PIN_SELF_TEST)/slice_compare.log
+	rm -f $(PIN_SELF_TEST)/moved_slice_pin.odb
+	test "$$(grep -c '^FAIL' $(PIN_SELF_TEST)/slice_compare.log)" = 1
+	grep '^FAIL slice pins equal' $(PIN_SELF_TEST)/slice_compare.log | grep -qF "['$(PIN_SELF_TEST_SLICE_PIN)']"
 
 TOP_IMAGE_STAGE     ?= 3_place
 
