@@ -79,7 +79,12 @@ export SKIP_INCREMENTAL_REPAIR    = 1
 # the one detailed route. Setup in ps, slew and load in percent.
 export POST_GLOBAL_ROUTE_TCL      = flow/sdg_top/grt_repair.tcl
 export GRT_REPAIR_SETUP_MARGIN    = 15
-export GRT_REPAIR_SLEW_MARGIN     = 10
+# The slew margin is the slice's (30%): at 10% the routed top of run
+# clean-base3 kept 9 pins over the 320 ps slew at the slow corner on two
+# nets that the repair had left under its margin, ctl_enable[7] from one
+# INVx3 to slice 7 (372.1 ps) and a BUFx6f with 43 loads (325.3 ps), and the
+# slice's routed slew read up to 44% above its global route (run clean-base2)
+export GRT_REPAIR_SLEW_MARGIN     = 30
 export GRT_REPAIR_SETUP_PASSES    = 2
 
 # Hold repair with BUFx2 alone put about 2,100 buffers on the parser's
