@@ -21,6 +21,7 @@ help:
 	@echo "make top-eco           ECO on the routed top, then final report and GDS"
 	@echo "make project-checks    scan flush, four-state, flat timing and level checks"
 	@echo "make signoff           both levels to GDS, sign-off runs and own checks (REVISIONS=base strip)"
+	@echo "make handoff           hand-off views of both levels under build/handoff (REVISIONS=base strip)"
 
 # ============================================================================
 # Verification
@@ -51,6 +52,7 @@ include model/model.mk
 include flow/sdg_slice/slice.mk
 include flow/sdg_top/top.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Sign-off: every level from a clean checkout, hours of machine time

@@ -22,51 +22,207 @@ document.
 
 The block comes in two revisions with the same netlist. The base revision is
 634.6 × 261.6 µm. The strip revision is 634.6 × 252.22 µm and leaves a strip
-of 9.38 µm along the north edge to the binning unit.
+of 9.38 µm along the north edge to the binning unit. The slice routes on M1 to
+M6. The top routes signals up to M7 and carries power on M8 and M9.
 
 Hand-off views
 ==============
 
-Each revision is handed over with the views below, for the slice and for the
-top, together with its sign-off results.
+Views
+-----
+
+Each revision is handed over with the views below for ``sdg_slice`` and for
+``sdg_top``, together with its sign-off results. ``make handoff
+REVISIONS="base strip"`` builds them from the routed databases into
+``build/handoff/REVISION/sdg_slice/`` and ``build/handoff/REVISION/sdg_top/``.
+The views are generated and are not kept in the repository. Each file name
+starts with the level's name, for example ``sdg_top_slow.lib``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 12 24 64
 
    * - View
-     - Contents
+     - Files
+     - Contents and source
    * - GDS
-     - layout of ``sdg_slice`` and of ``sdg_top`` with the slices placed
+     - ``.gds``
+     - the flow's GDS of the routed database. The top's GDS holds the slice's
+       GDS as the cell ``sdg_slice``, placed eight times. The kit has no
+       layout for ``fakeregfile_64x64``, so that cell is empty in both files.
    * - LEF
-     - abstract with outline, pins and routing obstructions, with the supply
-       pins on M6 for the slice and on M9 for the top
-   * - Liberty, slow
-     - timing model at SS, 0.63 V, 100 C
-   * - Liberty, fast
-     - timing model at FF, 0.77 V, 0 C
+     - ``.lef``
+     - abstract with outline, pins and routing obstructions, written by
+       ``write_abstract_lef`` from the routed database
+       (``flow/common/write_views.tcl``). Supply pins are on M6 for the slice
+       and on M9 for the top. The slice's abstract is the one that the top
+       was routed with.
+   * - Liberty
+     - ``_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), written by ``write_timing_model`` in one OpenROAD session per
+       corner without the input driver (``flow/common/write_views.tcl``). The
+       slice's models are those that the top was built and signed off with,
+       and read the flow's extraction of the routed slice. The top's model of
+       a corner reads the routed top, the slice's model of that corner and
+       the sign-off's extraction of that corner.
    * - Netlist
-     - Verilog netlist after scan stitching, with the slices as instances
+     - ``.v``
+     - Verilog netlist of the routed database, scan stitched, with cells that
+       have supply pins only left out. The top's netlist holds the slices as
+       instances of ``sdg_slice``. It is the same file as the sign-off
+       command's export of the layout.
    * - SPEF
-     - extracted parasitics of each level
+     - ``_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - the sign-off's extraction of the routed database at SS, TT and FF. The
+       kit gives one set of extraction rules, so the three files are the
+       same.
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+     - ``_func.sdc``, ``_shift.sdc``
+     - the constraints of one mode as the sign-off reads them, written as
+       plain SDC in ps and fF (see Constraints)
 
-The ``fakeregfile_64x64`` SRAM has a typical Liberty model only, so every
-timing figure through an SRAM, and both Liberty views of the slice, are
-estimates.
+Each folder also holds ``manifest.tsv``. It gives every view with its sha256,
+how the view was made, and each file that it was made from with that file's
+path and sha256. Its header names the sign-off runs that read the same files
+with the same content, with their verdicts. The target stops before it writes
+any view when a routed database, GDS or netlist of the revision, or the
+sign-off report or extraction of either level, is missing, and the message
+names the missing file. It also stops when a routed database, a GDS or one of
+the slice's views differs from the file that the revision's sign-off run read
+(``scripts/handoff_manifest.py``). Each step runs again only when the content
+of its inputs changes. For the base revision the first build took about
+8 min at 3 threads, and a second ``make handoff`` took 11 s.
+
+Constraints
+-----------
+
+The constraints in ``constraints/`` are Tcl. They choose the mode from
+``SIGNOFF_MODE`` and take each port budget against the register nearest the
+registers' mean clock arrival, which they find with the sign-off command's
+procedures. Another tool can't read them as they are, so each SDC view is
+written by ``write_sdc`` (``scripts/handoff_sdc.tcl``) in one OpenROAD
+session per mode. The session reads the routed database, the three corners
+with the sign-off's extraction of each, and the constraints files in the order
+of the level's sign-off configuration, with ``SIGNOFF_MODE`` set to the mode.
+Two comment lines at the head of each file name the mode and the source
+files, and a ``set_units`` line gives the units.
+
+The budgets in the written SDC refer to one register clock pin, the one nearest
+the mean at all three corners, so each SDC belongs to the database that it was
+written on. The input driver (``BUFx4_ASAP7_75t_R``) and the 4.0 fF output
+load are in the SDC, as in sign-off. The ``func`` SDC holds ``scan_en`` at 0,
+and at the top ``test_mode`` as well. The ``shift`` SDC holds ``scan_en`` at 1,
+and at the top ``test_mode`` and both reset pins as well, with both clocks at
+10 ns.
+
+Revisions and runs
+------------------
+
+The table gives the layout that each revision's views are made from. Runs are
+those of the project's run table, and the layout of record of the base
+revision is that of run clean-base3. The sha256 is that of the routed database
+(``6_final.odb``), as it stands in the manifest and in the sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 52
+
+   * - Revision
+     - Level
+     - Layout
+     - Routed database, sha256
+   * - base
+     - ``sdg_slice``
+     - run clean-base3 (the same layout as run slice-slew30)
+     - ``fb9eff8a1ade43ed912d96814640de618f87cbe86ab911db22d9db00fc2a6229``
+   * - base
+     - ``sdg_top``
+     - run clean-base3
+     - ``a4e8f6baba15e7f216cd0297b989430f535005393644fdf1539097dcc8b4297c``
+   * - strip
+     - ``sdg_slice``
+     - the strip revision is not yet routed
+     - none, and ``make handoff REVISIONS=strip`` stops
+   * - strip
+     - ``sdg_top``
+     - the strip revision is not yet routed (its top is placed, see the pin
+       table)
+     - none
+
+The SPEF views, and the extraction that the top's models and the SDC views
+read, come from the sign-off runs of run clean-base3
+(``build/signoff/sdg_slice-base`` and ``build/signoff/sdg_top-base``), whose
+reports hold the same database sha256. For the strip revision the target stops with the following line:
+
+::
+
+  handoff: revision strip is not routed: build/sdg_slice/strip/results/asap7/sdg_slice/strip/6_final.odb is missing
+
+Estimates
+---------
+
+The following figures in the views are estimates.
+
+* The ``fakeregfile_64x64`` SRAM has a typical Liberty model only, which is
+  used at every corner with its cell delays derated by 10% (twice the cells'
+  OCV). Every timing figure through an SRAM is therefore an estimate, and so
+  are the slice's three models, written from a slice that holds the SRAMs,
+  and the top's models, which read them. Power and IR drop take each SRAM as
+  2.0 mW at full load.
+* Each model carries, on each clock pin, one maximum and one minimum clock
+  tree path arc. Its value is the mean clock arrival at the level's own
+  registers at that corner, one figure without slew or load dependence. The
+  top's clock tree was balanced against the slice's figure, and in run
+  clean-base3 the registers of slices 0 to 3 arrive 22.2 to 24.0 ps after the
+  top's registers' mean at the fast corner (level checks). The values in the
+  base revision's models, from the layout of run clean-base3, are given in
+  the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Model
+     - Clock pin
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``sdg_slice``
+     - ``clk_core``
+     - 256.79
+     - 196.04
+     - 162.47
+   * - ``sdg_top``
+     - ``clk_core``
+     - 505.84
+     - 402.22
+     - 348.07
+   * - ``sdg_top``
+     - ``clk_ring``
+     - 172.30
+     - 145.91
+     - 132.74
+
+The slice's models read the flow's extraction of the routed slice
+(``6_final.spef``), which is a different file from the sign-off's extraction
+that is handed over as the slice's SPEF. The top's models read the sign-off's
+extraction of the top and see the slices through the slice's models only.
 
 Clocks and resets
 =================
 
-The chip provides the following clocks and resets.
+Clocks
+------
+
+The chip provides the following clocks.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 30 52
 
    * - Pin
-     - Function
+     - Frequency
      - Requirement
    * - ``clk_core``
      - 1.066 GHz (0.938 ns)
@@ -75,17 +231,77 @@ The chip provides the following clocks and resets.
    * - ``clk_ring``
      - 200 MHz (5.0 ns)
      - asynchronous to ``clk_core``, 100 MHz in ``shift``
-   * - ``rst_core_n``
-     - core reset, active low
-     - the ``ARESETn`` of the L2 port and the render front end, held for at
-       least 16 ``clk_core`` cycles with the clock running
-   * - ``rst_ring_n``
-     - ring reset, active low
-     - held for at least 8 ``clk_ring`` cycles with the clock running
 
-Both resets may be asserted at any time and are synchronized inside the
-block. The core clock enters on the west edge near the spine's centre line.
-The top's clock tree is balanced against the slices' insertion delay.
+The core clock enters on the west edge near the spine's centre line
+(``clk_core`` on M6 at y = 128.4 µm in the base revision). The top's clock
+tree is balanced against the slices' insertion delay. The models' clock arcs
+are given in Estimates.
+
+Reset requirements
+------------------
+
+Both resets are active low. Each may be asserted at any time, takes effect
+inside the block at once and is released through a synchronizer. The
+requirements are those of the Tobago-SDG specification, Resets (Behaviour,
+Minimum lengths and First credit grant), and of the Tobago-SDG interface,
+Resets at the ports and State bus (Credits). They are summarized in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Requirement
+   * - ``rst_core_n`` length
+     - at least 16 ``clk_core`` cycles with the clock running
+   * - ``rst_ring_n`` length
+     - at least 8 ``clk_ring`` cycles with the clock running
+   * - ``rst_core_n`` source
+     - the same signal as the ``ARESETn`` of the L2 port and of the render
+       front end
+   * - ``rst_core_n`` alone
+     - clears the walker, parser, slices (group-valid bits included), merge,
+       fence, credit counter, counters and registers. Tiles and draws in
+       flight are dropped without tokens. The SRAM contents stay and are not
+       used. The ring keeps running, and a ring access to a register waits
+       and is performed once the core reset has ended.
+   * - ``rst_ring_n`` alone
+     - clears the ring node and the ring side of the crossing. Words in the
+       node and a pending request are dropped without reply. The registers
+       keep their values, and a write that had reached the core side may or
+       may not take effect.
+   * - Both resets
+     - clear the whole block. They may be asserted together or apart and
+       released in either order.
+   * - During reset
+     - the valid and ready outputs of the domain (``axi_arvalid``,
+       ``axi_rready``, ``sb_valid``, ``sb_token`` and ``tile_ready`` for the
+       core, ``ring_out_valid`` for the ring) are 0 from the moment the pin
+       falls, even with the clock stopped, and no input transfer is taken
+   * - Release
+     - the domain leaves reset at the second rising edge of its clock after
+       the pin rises, or at the third when the pin rises close to an edge. A
+       port takes its first transfer no earlier than the third rising edge
+       after the pin rises (the fourth when the pin rises close to an edge).
+   * - First credit grant
+     - the render front end holds ``sb_credit`` at 0 up to and including the
+       seventh rising edge of ``clk_core`` after ``rst_core_n`` rises and
+       grants its first credits at the eighth edge or later, after every core
+       reset. The block counts grants from the third edge (the fourth when the
+       pin rises close to an edge), and an earlier grant is lost without
+       notice.
+
+In the RTL each reset pin enters its own ``sdg_reset_sync`` in ``sdg_top``
+(``u_core_reset`` on ``clk_core``, ``u_ring_reset`` on ``clk_ring``). The
+synchronizer is two ``DFFASRHQNx1_ASAP7_75t_R`` cells, which assert the output
+while the pin is low and release it at the second clock edge after the pin
+rises. Its output is bypassed by ``test_mode``, so in test the pins drive the
+resets directly. Each slice registers the synchronized core reset once more,
+so the slices enter and leave reset one ``clk_core`` edge after the top's
+synchronizer. ``grp_stall`` is 1 during reset, so the parser launches no group
+in that edge. The binning unit is not reset with the block, and a descriptor
+that it offers during a core reset is taken after the reset.
 
 Port budgets
 ============
@@ -130,33 +346,112 @@ share of the period, min and max.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
 4.0 fF. Clock uncertainty is 30 ps for setup and 8 ps for hold. Setup is met
-at SS with 5% OCV, and hold at SS and FF.
+at SS with 5% OCV, and hold at SS and FF. Each budget counts from the mean
+clock arrival at the top's registers.
 
-Reset sharing and credits
-=========================
+Top pins
+========
 
-``rst_core_n`` must be the same signal as the ``ARESETn`` of the L2 port and
-of the render front end. A core reset then empties the L2's outstanding bursts
-and the front end's state-bus queue together with the block's burst queue and
-credit counter. The block's credit counter is 0 after the reset, and the
-render front end then grants its queue depth (at most 63) through
-``sb_credit``. Because the block leaves reset two edges after the pin, the
-first grant must wait as the Tobago-SDG interface document, section 5.2,
-requires. The binning unit is not reset with the block. A
-descriptor that it offers during a core reset is taken after the reset.
+Pin table
+---------
 
-The ring reset is separate. It clears only the ring node and its side of the
-crossing, and the registers keep their values.
+The top's pins, with the edge and layer of each port in each revision, are
+given below.
+
+.. pin table: begin (generated by scripts/pin_table.py, do not edit)
+
+This table is generated by ``scripts/pin_table.py`` from the top's database of
+each revision that exists: ``build/sdg_top/base/placed.odb`` for the base
+revision (sha256
+``e14dd5838fc0187223cad080db20bd32caa6a8d6793203f7938a9c3d3d9148e1``);
+``build/sdg_top/strip/placed.odb`` for the strip revision (sha256
+``391074c6bfd829df17f5749a67dec5a8ede6f23a1dac1f49e9970eea818a5e7f``). Each
+row is one port or bus. From and to give the first and last pin centre along
+the edge in µm from the die's lower left corner, x on the north and south
+edges and y on the west and east edges.
+
+==================  ====  =========  ======  =======  =======  ==========  ======  =======  =======
+Port                Bits  Base edge  Layer   From     To       Strip edge  Layer   From     To
+==================  ====  =========  ======  =======  =======  ==========  ======  =======  =======
+``rst_ring_n``      1     west       M4      99.804   99.804   west        M4      99.804   99.804
+``clk_ring``        1     west       M4      99.900   99.900   west        M4      99.900   99.900
+``rst_core_n``      1     west       M4      99.996   99.996   west        M4      99.996   99.996
+``axi_rid``         4     west       M4, M6  100.112  100.380  west        M4, M6  100.112  100.380
+``axi_rresp``       2     west       M6      100.496  100.624  west        M6      100.496  100.624
+``axi_rlast``       1     west       M6      100.752  100.752  west        M6      100.752  100.752
+``axi_rvalid``      1     west       M4      100.860  100.860  west        M4      100.860  100.860
+``axi_rready``      1     west       M4      100.956  100.956  west        M4      100.956  100.956
+``axi_rdata``       512   west       M4, M6  101.052  151.376  west        M4, M6  101.052  151.376
+``clk_core``        1     west       M6      128.400  128.400  west        M6      128.400  128.400
+``axi_arready``     1     west       M4      151.452  151.452  west        M4      151.452  151.452
+``axi_arvalid``     1     west       M4      151.548  151.548  west        M4      151.548  151.548
+``axi_arid``        4     west       M4, M6  151.632  151.888  west        M4, M6  151.632  151.888
+``axi_araddr``      40    west       M4, M6  152.016  155.344  west        M4, M6  152.016  155.344
+``axi_arlen``       8     west       M4, M6  155.388  155.984  west        M4, M6  155.388  155.984
+``axi_arsize``      3     west       M4, M6  156.112  156.252  west        M4, M6  156.112  156.252
+``axi_arburst``     2     west       M4      156.348  156.444  west        M4      156.348  156.444
+``axi_arcache``     4     west       M4, M6  156.540  156.752  west        M4, M6  156.540  156.752
+``axi_arprot``      3     west       M4, M6  156.880  157.020  west        M4, M6  156.880  157.020
+``tile_valid``      1     north      M5      155.724  155.724  north       M5      155.724  155.724
+``tile_desc``       64    north      M5, M7  155.820  162.540  north       M5, M7  155.820  162.540
+``tile_ready``      1     north      M7      162.640  162.640  north       M7      162.640  162.640
+``ring_in_valid``   1     north      M7      313.808  313.808  north       M7      313.808  313.808
+``ring_in_data``    47    north      M5, M7  313.936  320.748  north       M5, M7  313.936  320.748
+``sb_credit``       3     east       M4, M6  99.804   100.368  east        M4, M6  99.804   100.368
+``sb_token``        1     east       M6      100.624  100.624  east        M6      100.624  100.624
+``sb_token_err``    1     east       M6      100.880  100.880  east        M6      100.880  100.880
+``sb_token_id``     16    east       M4, M6  101.244  105.372  east        M4, M6  101.244  105.372
+``sb_valid``        4     east       M4, M6  105.660  106.524  east        M4, M6  105.660  106.524
+``sb_addr``         52    east       M4, M6  106.812  121.116  east        M4, M6  106.812  121.116
+``sb_data``         128   east       M4, M6  121.404  157.072  east        M4, M6  121.404  157.072
+``scan_en``         1     south      M5      155.724  155.724  south       M5      155.724  155.724
+``test_mode``       1     south      M5      156.108  156.108  south       M5      156.108  156.108
+``scan_in``         17    south      M5, M7  156.496  475.152  south       M5, M7  156.496  475.152
+``scan_out``        17    south      M5, M7  159.824  478.864  south       M5, M7  159.824  478.864
+``ring_out_valid``  1     south      M7      313.808  313.808  south       M7      313.808  313.808
+``ring_out_data``   47    south      M5, M7  313.936  320.464  south       M5, M7  313.936  320.464
+==================  ====  =========  ======  =======  =======  ==========  ======  =======  =======
+
+Die in the same databases: base 634.600 × 261.600 µm; strip 634.600 × 252.220 µm.
+
+.. pin table: end
+
+Strip revision
+--------------
+
+The strip revision must keep the block's pins as follows:
+
+* west, east and south pins keep their position and layer, and none lies in
+  the strip,
+* north pins (tile and ring inputs) move south with the edge by the difference
+  of the die heights, 9.38 µm, and keep their order and x position,
+* slice pins keep their place on each slice's spine edge.
+
+A pin comparison between the revisions must show no difference on the west,
+east and south edges. On the first outline the comparison of the placed tops
+was clean (run top-place-strip). On the two placed tops named with the pin
+table, ``make top-check`` reports the same 994 ports, the 880 west, east and
+south pins equal in position and layer, and the 114 north pins at the same x
+and layer and in the same order, 9.38 µm lower with the north edge::
+
+  PASS 880 west, east and south pins equal in position and layer
+  PASS 114 north pins keep x and layer, -9.38 um with the north edge
+  PASS north pin order equal (114 pins)
+
+No run record covers the strip top of the current outline yet, and the strip
+revision is not yet routed.
 
 Scan
 ====
 
-The block has 17 scan chains. Chains 0 to 15 run on ``clk_core``, and each
-joins two slice chains with a share of the top's flops. Chain 16 runs on
-``clk_ring`` and holds the ring domain. Lockup latches sit where a chain
-passes from one clock tree to another. Each slice's four chains hold 1,354,
-1,354, 1,354 and 1,355 flops. The lengths of the block's chains are to be
-measured.
+The block has 17 scan chains. Chains 0 to 15 run on ``clk_core``. Each joins
+two slice chains with 647 or 648 of the top's flops and holds three lockup
+latches where it passes from one clock tree to another. Chain 16 runs on
+``clk_ring`` and holds the 94 flops of the ring domain. Each slice's four
+chains hold 1,354, 1,354, 1,354 and 1,355 flops. The scan flush passes on all
+17 chains, 53,794 scan flops in all (run clean-base3).
+
+The two timed modes are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -182,36 +477,92 @@ Only the ``func`` and ``shift`` modes are timed.
 Power
 =====
 
-The top carries power on an M8 and M9 mesh and is fed from a bump array on a
-50 µm pitch for each rail. The static IR-drop limit of 3% per rail is shared
-out as 2.5% for the top, from its bumps to the slices' supply pins, and 0.5%
-inside each slice. Each SRAM is taken as 2.0 mW at full load, 128 mW for the
-64 SRAMs.
+The block has two rails, ``VDD`` and ``VSS``. The slice has M1 and M2 rails,
+M5 and M6 straps and its supply pins on M6. The top carries power on an
+M8 and M9 mesh, which drops to the slices' M6 pins and the spine's straps, and
+is fed from a bump array on a 50 µm pitch for each rail. In the static IR-drop
+analysis each bump is a set of source points on the M9 straps under its 16 µm
+pad. For the base revision these are 65 ``VDD`` bumps at 475 points and 60
+``VSS`` bumps at 425 points (``signoff/sdg_top_power_base.toml``, generated
+by ``flow/sdg_top/bumps.py`` from the top's floorplan). The strip revision has
+no bump file yet.
 
-Strip revision pins
-===================
+The static IR-drop limit of 3% per rail is shared out between the levels,
+since their drops add. The sign-off figures of run clean-base3 are given in
+the following table, with each SRAM at 2.0 mW.
 
-The strip revision keeps the block's pins as follows:
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 24 24
 
-* west, east and south pins keep their position and layer, and none lies in
-  the strip,
-* the AXI and state-bus pins lie between y = 95.0 µm and y = 154.5 µm from
-  the south edge, inside the spine of both revisions,
-* north pins (tile and ring inputs) move 9.0 µm south with the edge and keep
-  their order and x position,
-* slice pins keep their place on each slice's spine edge.
+   * - Level
+     - Supplies in the analysis
+     - Share
+     - ``VDD``
+     - ``VSS``
+   * - ``sdg_slice``
+     - 66 pin shapes per rail on M6
+     - 0.5%
+     - 0.43% (2.98 mV)
+     - 0.49% (3.41 mV)
+   * - ``sdg_top``
+     - the bump points on M9
+     - 2.5%
+     - 2.22% (15.6 mV)
+     - 2.31% (16.2 mV)
+   * - Sum
+     -
+     - 3.0%
+     - 2.65%
+     - 2.80%
 
-A pin comparison between the revisions shows no difference on the west, east
-and south edges.
+The worst drops of both levels are in ``u_slice6`` at the top and at an SRAM
+clock buffer in the slice. The power with the activity of the sustained
+workload at TT is 71.3 mW for the slice and 597.6 mW for the block with its
+eight slices (run clean-base3). The 64 SRAMs draw 128 mW at full load.
 
-Delivery status
+Sign-off status
 ===============
 
-The current database reaches placement only. The clock tree, routing,
-extraction and sign-off have not been run on either revision, and no
-hand-off view of a routed block has been delivered yet. The slice's cell
-counts, chain lengths and placed timing are given in the Tobago-SDG
-specification, sections 10.7, 11.2 and 16. At placement the strip slice is at
-48.3% utilization against the 48% target and misses setup by 16.8 ps at one
-endpoint. The top's counts, the block's chain lengths and all routed timing
-figures are to be measured.
+The block is not signed off. The verdict of each level and revision is given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 52
+
+   * - Level
+     - Revision
+     - Verdict
+     - Run and open items
+   * - ``sdg_slice``
+     - base
+     - SIGNOFF PASS
+     - run clean-base3, 27 checks passed, none pending: setup +14.1 ps (SS),
+       hold +9.3 ps (FF), IR drop 0.49%
+   * - ``sdg_top``
+     - base
+     - not signed off (SIGNOFF FAIL)
+     - run clean-base3, 25 checks passed. Open: setup -40.6 ps at SS on 31
+       endpoints (the AXI read data into the capture register), hold
+       -15.1 ps at FF on 74 endpoints and -16.1 ps at SS on 2, 9 pins over
+       the slew limit at SS and 13 at FF, and 99 register clock pins over the
+       60 ps clock slew at TT.
+       The ``record`` check failed against the figure recorded from run
+       clean-base2.
+   * - ``sdg_slice``
+     - strip
+     - not run
+     - the strip revision is not yet routed
+   * - ``sdg_top``
+     - strip
+     - not run
+     - the strip revision is not yet routed
+
+The project's own checks on the base revision (run clean-base3) pass for the
+scan flush, the four-state simulation and the level checks. Flat timing across
+the levels fails with -61.5 ps of setup at the slow corner (the AXI read data
+into the capture register) and -20.3 ps of hold at the fast corner (the
+parser's group data into the input registers of slices 0 to 3). The base
+revision's views of ``sdg_top`` are therefore made from the best routed
+database, which is not signed off.
