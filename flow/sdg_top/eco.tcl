@@ -112,6 +112,46 @@ foreach inst [$::eco_block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+# Cells beside a new, resized or moved one, in its row and the rows above
+# and below, within ECO_NEIGHBOUR_GAP: the router computes their pin access
+# anew on the changed placement, and a kept wire that ends at an access
+# point that the new neighbour now covers stopped the incremental route on
+# DRT-1231 at registers' scan pins (run top-trunk). Their nets are routed
+# again too.
+set gap [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_GAP)]
+set rows {}
+foreach inst [$::eco_block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry x_min x_max other
+      if {$x_max < [$box xMin] - $gap || $x_min > [$box xMax] + $gap} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+puts "eco: $neighbours more nets on the cells beside them"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

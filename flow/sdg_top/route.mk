@@ -143,6 +143,9 @@ export ECO_SETUP_MARGIN      ?= 15
 export ECO_SLEW_MARGIN       ?= 10
 # Every signal net routed again after the repairs (eco_route.tcl)
 export ECO_FULL_ROUTE        ?= 1
+# With ECO_FULL_ROUTE = 0, the nets of cells this close (um) beside a new,
+# resized or moved cell are routed again as well (eco.tcl)
+export ECO_NEIGHBOUR_GAP     ?= 1.0
 
 # ============================================================================
 # Final report and GDS
