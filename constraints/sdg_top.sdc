@@ -120,7 +120,18 @@ set top_budgets [list \
   [list clk_ring $top_ring_test 100  100 ] \
 ]
 
-set top_arrival [dict create clk_core [at_mean_arrival clk_core] clk_ring [at_mean_arrival clk_ring]]
+# Sign-off sees the slices as macros, so the budgets count from the top's own
+# registers. The flat timing check reads the slices' registers as well and
+# names a command in top_port_reference that picks the reference pin among
+# the top's registers by the same rule.
+set top_arrival [dict create]
+foreach top_clock {clk_core clk_ring} {
+  if {[info exists ::top_port_reference]} {
+    dict set top_arrival $top_clock [list -clock $top_clock -reference_pin [{*}$::top_port_reference $top_clock]]
+  } else {
+    dict set top_arrival $top_clock [at_mean_arrival $top_clock]
+  }
+}
 
 foreach top_budget $top_budgets {
   lassign $top_budget top_clock top_patterns top_input_budget top_output_budget

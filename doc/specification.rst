@@ -1311,6 +1311,119 @@ for each slice, so the slice makes no owner compare on the port path, and the
 slice's ``grp_owner`` and ``ctl_slice_id`` ports are removed. The stage count
 does not change. The placement figures above were taken before this change.
 
+Port budget reference
+---------------------
+
+Each level's port budgets count from the clock pin of one register, the one
+whose clock arrival is nearest the mean over the registers that the level's
+timing sees. Each register is taken at its active edge, midway between its
+early and late arrival, and clock gates are left out. The registers that make
+up the mean at each level are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Timed as
+     - Registers in the mean
+     - Used by
+   * - Slice alone
+     - the slice's 5,418 flops
+     - slice flow and sign-off
+   * - Top with slice views
+     - the top's own registers, 10,406 on ``clk_core`` and 96 on
+       ``clk_ring``; the slices are macros and are left out
+     - top flow and sign-off
+   * - Top with slice netlists
+     - the same registers of the top, outside ``u_slice0`` to ``u_slice7``
+     - flat timing check
+
+The block's ports are timed against the registers that the top's sign-off
+sees, and there the slices' registers are inside macros. Read flat, the
+slices' 43,408 flops and SRAMs would join the mean and move it 17.2 ps later
+at the slow corner and 16.0 ps later at the fast corner. The flat check
+therefore picks the reference pin itself, by the same rule and among the
+top's registers only, and the top's constraints take that pin when it is
+given. The sign-off command and the flow give none, so they keep the mean
+over the registers that they see.
+
+The references of the functional mode in run clean-base3 are given in the
+following table. ``clk_ring`` clocks no register inside a slice, so its
+reference is the same at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - Level
+     - Corner
+     - ``clk_core`` reference
+     - Mean arrival
+   * - Slice alone
+     - SS
+     - ``u_input.input_data[494]``
+     - 282.4 ps
+   * - Slice alone
+     - FF
+     - ``u_rank.ranked_element[1][106]``
+     - 173.2 ps
+   * - Top and flat
+     - SS
+     - ``u_walker.fetch_beats[5]``
+     - 522.2 ps (539.4 ps with the slices')
+   * - Top and flat
+     - FF
+     - ``u_merge.g_queue[7].u_queue.g_slot[2].data_held[75]``
+     - 355.8 ps (371.8 ps with the slices')
+
+With the mean over every register, the setup slack of the AXI read data path
+from ``axi_rdata[489]`` to ``u_capture.beat_data[368]`` read -61.5 ps in flat
+timing against -40.6 ps in the top's sign-off at the slow corner. With the
+top's registers as the reference it reads -40.6 ps in both, and 179.4 ps in
+both at the fast corner (161.8 ps flat before).
+
+The check requires every register of the top to be reached by its clock. In
+the ``shift`` mode, with the scan enable held at 1, the timer took the kit's
+clock-gate arcs, whose condition names the enable, as disabled by the
+constant, so only 1,166 of the top's 10,406 ``clk_core`` registers received a
+rising clock there and the others were not timed flat in that mode. The flat
+check therefore reads the kit's sequential libraries from copies without that
+condition on the clock gates' arcs; with them every register is reached in
+both modes, and the flat ``shift`` hold reads -16.1 ps (slow) and -20.3 ps
+(fast) on run clean-base3, where it read +20.4 and +0.3 ps before.
+
+The slice's timing view stands in for its netlist at the top, and its hold
+arcs at the inputs read more slack than the netlist does. This gap was
+measured on the hold paths from the parser's ``grp_data`` registers into the
+2,048 ``grp_data`` inputs of slices 0 to 3 at the fast corner in run
+clean-base3. The slack at the view's input pin in the top's sign-off was
+compared with the flat slack of the same input to the slice's first
+registers. The differences are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Sign-off slack less flat slack
+     - Value
+   * - Median
+     - 7.2 ps
+   * - 90th percentile
+     - 10.3 ps
+   * - Largest
+     - 14.7 ps
+   * - Smallest
+     - -9.7 ps
+   * - Inputs above 10 ps
+     - 264 of 2,048
+
+The worst input reads -10.1 ps in sign-off (``u_slice1/grp_data[233]``,
+-18.1 ps flat), and the worst flat slack is -20.3 ps (``u_slice2/grp_data[0]``,
+-9.4 ps in sign-off). The flow repairs hold at the slices' inputs with 10 ps
+added to the hold uncertainty at the slices' clock pins. That covers the
+median gap but not the largest, so an input repaired to that margin can still
+miss by 4.7 ps flat. A margin of 15 ps would cover every input of this layout.
+
 Power grid
 ==========
 

@@ -18,6 +18,25 @@ sdg_slice-base,setup_slack_ns,0.016677
 sdg_slice-base,synth_cells,26497
 sdg_slice-base,timed_endpoints,23356
 sdg_slice-base,wire_length_um,221500
+sdg_slice-strip,bench_latency_cycles,12
+sdg_slice-strip,bench_one_slice_port_cycles_per_draw,33.38
+sdg_slice-strip,bench_one_slice_replay_cycles,32.38
+sdg_slice-strip,bench_port_cycles_per_draw,33.09
+sdg_slice-strip,bench_power_window_end_ns,2421.9
+sdg_slice-strip,bench_power_window_start_ns,354.6
+sdg_slice-strip,bench_replay_cycles,32
+sdg_slice-strip,cell_area_um2,4499.88
+sdg_slice-strip,core_area_um2,13411.4
+sdg_slice-strip,die_area_um2,13411.4
+sdg_slice-strip,excepted_endpoints,0
+sdg_slice-strip,exceptions,1
+sdg_slice-strip,hold_slack_ns,0.008231
+sdg_slice-strip,period_ns,0.938
+sdg_slice-strip,power_mw,71.4879
+sdg_slice-strip,setup_slack_ns,0.017154
+sdg_slice-strip,synth_cells,26497
+sdg_slice-strip,timed_endpoints,23356
+sdg_slice-strip,wire_length_um,221676
 sdg_top-base,bench_latency_cycles,12
 sdg_top-base,bench_one_slice_port_cycles_per_draw,33.38
 sdg_top-base,bench_one_slice_replay_cycles,32.38

@@ -62,5 +62,7 @@ project-checks-self-test:
 	! $(PYTHON) scripts/flat_timing.py --revision $(REVISION) --source $(FLAT_SOURCE) --no-slice-spef \
 	  > $(SELF_TEST)/flat_timing.log
 	grep -q '^FAIL  .* parasitics ' $(SELF_TEST)/flat_timing.log
+	$(PYTHON) scripts/flat_timing.py --revision $(REVISION) --source $(FLAT_SOURCE) --self-test \
+	  > $(SELF_TEST)/flat_timing_reference.log
 	! $(PYTHON) scripts/check_levels.py --revision $(REVISION) --break > $(SELF_TEST)/check_levels.log
 	grep -q '^FAIL  macros ' $(SELF_TEST)/check_levels.log

@@ -3,15 +3,19 @@
 # flat_timing.py : flat timing of the top over its slices, per mode and corner
 # ============================================================================
 """Usage: flat_timing.py [--revision base|strip] [--source auto|signoff|orfs|placed] [--no-slice-spef]
+                      [--threads N] [--self-test]
 
 Runs from the project root. Exit status 0 only when every mode and corner
 meets setup and hold with every driver annotated and every cell linked.
 The placed source writes netlists from the latest clock-tree or routed
 databases and estimates their parasitics from placement, for figures
-before the final files exist.
+before the final files exist. The self-test times one mode and corner
+with port budgets against every register's mean clock arrival, and passes
+only when that run fails on the budgets' reference.
 """
 
 import argparse
+import gzip
 import os
 import re
 import subprocess
@@ -29,6 +33,9 @@ MODES    = ("func", "shift")
 BUILT    = ("5_route", "4_cts")
 CORNERS  = {"slow": "SS", "fast": "FF"}
 THREADS  = 3
+SDC      = ROOT / "constraints" / "sdg_top.sdc"
+BAD_SDC  = ROOT / "tests" / "cases" / "flat_timing" / "all_register_reference.sdc"
+CLOCKS   = ("clk_core", "clk_ring")
 TIMEOUT  = 3600          # seconds for one sta session
 
 failures = []
@@ -105,11 +112,48 @@ def inputs(source, revision, corner, work):
                     "slice_netlist": slice_netlist, "slice_spef": slice_spef}
 
 
+# The clock gates' clock-to-output arcs hold only "when" the enable or the
+# test enable is high. With scan_en held at 1 in shift mode the timer took
+# those arcs as disabled by the constant, and 9,240 of clk_core's 10,406
+# registers, all behind gates, saw no rising clock (run clean-base3). The
+# sequential libraries are read from copies without that condition, whose
+# every occurrence must be found in a clock gate.
+GATE_WHEN = 'when : "(ENA) + (!ENA * SE)";'
+
+
+def ungated(path):
+    copy = OUTPUT / "liberty" / path.name.removesuffix(".gz")
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt") as stream:
+        lines = stream.read().split("\n")
+    cell, gates, removed, kept = None, set(), set(), []
+    for line in lines:
+        found = re.match(r"\s*cell\s*\(\s*(\w+)\s*\)", line)
+        if found:
+            cell = found.group(1)
+            if cell.startswith("ICG"):
+                gates.add(cell)
+        if line.strip() == GATE_WHEN:
+            if cell is None or not cell.startswith("ICG"):
+                sys.exit(f"flat_timing: {path}: the clock gates' condition outside a clock gate, in {cell}")
+            removed.add(cell)
+            continue
+        kept.append(line)
+    if gates != removed:
+        sys.exit(f"flat_timing: {path}: clock gates without the expected condition: {sorted(gates - removed)}")
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    text = "\n".join(kept)
+    if not copy.exists() or copy.read_text() != text:
+        copy.write_text(text)
+    return copy
+
+
 def liberty(corner):
     files = []
     for flavour in ("LVT", "RVT", "SLVT"):
         for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
-            files += sorted(LIBERTY.glob(f"asap7sc7p5t_{group}_{flavour}_{CORNERS[corner]}_nldm_*.lib*"))[:1]
+            found = sorted(LIBERTY.glob(f"asap7sc7p5t_{group}_{flavour}_{CORNERS[corner]}_nldm_*.lib*"))[:1]
+            files += [ungated(path) for path in found] if group == "SEQ" else found
     files.append(LIBERTY / "fakeregfile_64x64.lib")
     return files
 
@@ -118,10 +162,12 @@ def liberty(corner):
 # One sta session
 # ----------------------------------------------------------------------------
 
-def session(mode, corner, files, work):
+def session(mode, corner, files, work, sdc=SDC):
     name = f"{mode}_{corner}"
     if not files["slice_spef"]:
         name += "_no_slice_spef"
+    if sdc != SDC:
+        name += f"_{sdc.stem}"
     log = work / f"{name}.log"
     environment = dict(os.environ,
                        SIGNOFF_MODE=mode,
@@ -132,7 +178,7 @@ def session(mode, corner, files, work):
                        FLAT_NETLISTS=f"{files['slice_netlist']} {files['top_netlist']}",
                        FLAT_TOP_SPEF=str(files["top_spef"]),
                        FLAT_BLOCK_SPEF=str(files["slice_spef"]) if files["slice_spef"] else "",
-                       FLAT_SDC=str(ROOT / "constraints" / "sdg_top.sdc"),
+                       FLAT_SDC=str(sdc),
                        FLAT_REPORT=str(work / f"{name}.rpt"))
     command = ["sta", "-no_init", "-no_splash", "-exit", str(ROOT / "scripts" / "flat_timing.tcl")]
     try:
@@ -152,6 +198,40 @@ def session(mode, corner, files, work):
     return mode, corner, results
 
 
+def reference(name, results):
+    """Both clocks' budgets count from the top's own registers, every one of them reached by its clock."""
+    found, problems = [], []
+    for clock in CLOCKS:
+        line = results.get(f"reference_{clock}")
+        match = re.search(r"registers (\d+) of (\d+)$", line or "")
+        if not match:
+            problems.append(f"no reference among the top's registers for {clock}")
+            continue
+        found.append(f"{clock} {line}")
+        if match.group(1) != match.group(2):
+            problems.append(f"{clock} reaches only {match.group(1)} of {match.group(2)} registers at their active edge")
+    report(not problems, f"{name} reference", "; ".join(problems + found))
+
+
+def self_test(arguments, work):
+    """An SDC that counts the budgets from every register's mean must fail here."""
+    source, files = inputs(arguments.source, arguments.revision, "slow", work)
+    files["slice_spef"] = None
+    missing = [f"{key} {path}" for key, path in files.items() if path and not path.exists()]
+    if not BAD_SDC.exists():
+        missing.append(str(BAD_SDC))
+    if missing:
+        print("flat_timing: self-test FAIL, missing: " + "; ".join(missing))
+        sys.exit(1)
+    mode, corner, results = session("func", "slow", files, work, sdc=BAD_SDC)
+    ran = results["status"] == 0 and "setup_slack_ps" in results
+    reference(f"{mode} {corner}", results)
+    rejected = ran and failures == [f"{mode} {corner} reference"]
+    print(f"flat_timing: self-test {'PASS' if rejected else 'FAIL'}, {BAD_SDC.relative_to(ROOT)} "
+          f"{'rejected' if rejected else 'not rejected'} (log {results['log']})")
+    sys.exit(0 if rejected else 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of sdg_top with its slices' netlists and parasitics.")
     parser.add_argument("--revision", choices=("base", "strip"), default="base")
@@ -160,10 +240,15 @@ def main():
                              "or placement estimates of the latest databases with a clock tree")
     parser.add_argument("--no-slice-spef", action="store_true",
                         help="leave the slices' parasitics out (must fail)")
+    parser.add_argument("--threads", type=int, default=THREADS, help="sta sessions at a time")
+    parser.add_argument("--self-test", action="store_true",
+                        help="time func at the slow corner against every register's mean (must be rejected)")
     arguments = parser.parse_args()
 
     work = OUTPUT / f"{arguments.revision}_{arguments.source}"
     work.mkdir(parents=True, exist_ok=True)
+    if arguments.self_test:
+        self_test(arguments, work)
 
     # Inputs of every corner must exist before any session starts
     plan = []
@@ -184,7 +269,7 @@ def main():
         print(f"{key:<14} {path}")
 
     # Sessions, a few at a time
-    with ThreadPoolExecutor(max_workers=THREADS) as pool:
+    with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         outcomes = list(pool.map(lambda item: session(item[0], item[1], item[2], work), plan))
 
     # Table
@@ -211,6 +296,7 @@ def main():
         setup = float(results["setup_slack_ps"])
         hold = float(results["hold_slack_ps"])
         report(blocks == 8, f"{name} slices", f"{blocks} sdg_slice instances linked flat")
+        reference(name, results)
         report(unannotated == 0, f"{name} parasitics",
                f"{results['unannotated_drivers']} unannotated and {results['partially_unannotated_drivers']} "
                f"partly annotated drivers with loads, {results.get('unannotated_without_load', '?')} without")

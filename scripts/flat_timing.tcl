@@ -100,6 +100,80 @@ result partially_unannotated_drivers $partial
 result unannotated_without_load $dangling
 
 # ----------------------------------------------------------------------------
+# Reference of the port budgets
+# ----------------------------------------------------------------------------
+# The top's sign-off reads the slices as macros, so its port budgets count
+# from the register nearest the mean clock arrival at the top's own
+# registers. Read flat, the slices' registers (four times as many) would
+# move that mean, so the SDC calls the proc named in top_port_reference
+# instead of at_mean_arrival. The rule is the same: each register at its
+# active edge, midway between early and late, and the nearest rising-edge
+# register as the reference.
+set block_prefixes [lmap block $blocks { string cat [get_full_name $block] / }]
+
+proc outside_blocks {pins} {
+  set kept {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach prefix $::block_prefixes {
+      if {[string equal -length [string length $prefix] $prefix $name]} { set inside 1; break }
+    }
+    if {!$inside && ![get_property [get_cells -of_objects $pin] is_clock_gate]} { lappend kept $pin }
+  }
+  return $kept
+}
+
+proc top_register_reference {clock} {
+  if {![llength $::block_prefixes]} {
+    error "no $::env(FLAT_BLOCK_CELL) instance to leave out of the mean"
+  }
+  set_propagated_clock [all_clocks]
+  set falling_edge [sta::time_sta_ui [[sta::find_clock $clock] time fall]]
+
+  set rising  [outside_blocks [all_registers -clock_pins -rise_clock $clock]]
+  set falling [outside_blocks [all_registers -clock_pins -fall_clock $clock]]
+
+  # A register that the clock does not reach at its active edge has no
+  # arrival and is left out of the mean. The count is reported, and the
+  # check fails unless every register is reached.
+  set latency [dict create]
+  set total 0.0
+  set count 0
+  foreach {edge pins} [list rise $rising fall $falling] {
+    foreach pin $pins {
+      set early [get_property $pin arrival_min_$edge]
+      set late  [get_property $pin arrival_max_$edge]
+      if {!([string is double -strict $early] && [string is double -strict $late]
+            && abs($early) < 1e6 && abs($late) < 1e6)} continue
+      set time [expr {($early + $late) / 2.0}]
+      if {$edge eq "rise"} {
+        dict set latency $pin $time
+      } else {
+        set time [expr {$time - $falling_edge}]
+      }
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {![dict size $latency]} {
+    error "$clock reaches no rising-edge register outside the [llength $::block_prefixes] block instances"
+  }
+  set mean [expr {$total / $count}]
+
+  # Nearest rising-edge register, the first name on a tie
+  set ranked {}
+  dict for {pin time} $latency {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin $time]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin time
+  set registers [expr {[llength $rising] + [llength $falling]}]
+  result reference_$clock "$name [format %.1f $time] mean [format %.1f $mean] registers $count of $registers"
+  return $pin
+}
+set ::top_port_reference top_register_reference
+
+# ----------------------------------------------------------------------------
 # Constraints of the mode, with the tree built
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
