@@ -56,4 +56,6 @@ top-slew30-eco      sdg_top    base      GDS         -15.4     -149      -13.6  
 clean-base3 (slice) sdg_slice  base      GDS         +14.1     0         +9.3       0                       clean       4,455
 clean-base3 (top)   sdg_top    base      GDS         -40.6     -295      -16.1      0 (before repair)       clean       8,175
 leaf-split          sdg_top    base      clock tree  not read  not read  not read   not run                 not run     not read
+cts-size10          sdg_top    base      clock tree  -9.8      not read  +2.7       not run                 not run     not read
+strip-slice         sdg_slice  strip     GDS         +17.2     0         +8.2       0                       clean       4,589
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
