@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test cases model check-self-test bench help signoff
+.PHONY: all test cases model check-self-test bench help signoff release-verdicts
 
 all: help
 
@@ -22,6 +22,7 @@ help:
 	@echo "make project-checks    scan flush, four-state, flat timing and level checks"
 	@echo "make signoff           both levels to GDS, sign-off runs and own checks (REVISIONS=base strip)"
 	@echo "make handoff           hand-off views of both levels under build/handoff (REVISIONS=base strip)"
+	@echo "make release-verdicts  the release bars at each level and revision, after signoff and handoff"
 
 # ============================================================================
 # Verification
@@ -62,3 +63,22 @@ REVISIONS           ?= base strip
 
 signoff:
 	bash scripts/signoff_all.sh $(REVISIONS)
+
+# The release bars on the build of make signoff, each level and revision side
+# by side, after make handoff (each run empties its level's sign-off folder,
+# from which the hand-off views take their parasitics). A verdict other than
+# SIGNOFF PASS fails the target.
+release-verdicts:
+	mkdir -p build/release
+	status=0; \
+	for revision in $(REVISIONS); do for level in sdg_slice sdg_top; do \
+	  signoff run signoff/$$level.toml -D revision=$$revision --release \
+	    > build/release/release_$${level}_$$revision.log 2>&1 & \
+	done; done; wait; \
+	for revision in $(REVISIONS); do for level in sdg_slice sdg_top; do \
+	  log=build/release/release_$${level}_$$revision.log; \
+	  verdict=$$(grep -h '^SIGNOFF ' $$log | tail -n 1); \
+	  echo "$$level $$revision: $${verdict:-no verdict (log $$log)}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; done; \
+	exit $$status
