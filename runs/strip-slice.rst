@@ -81,18 +81,36 @@ Hold cells released                    cells after the tree  hold area   utiliza
 =====================================  ====================  ==========  ===============
 none (BUFx2, the flow)                 3,857 BUFx2           281.2 um2   47.97% at tree
 HB1xp67 to HB4xp67                     2,453 HB4xp67         250.4 um2   47.74% at tree
+HB1xp67 alone                          3,631 HB1xp67         211.8 um2   47.45% at tree
 =====================================  ====================  ==========  ===============
 
 The utilization above is at the tree, before the global route's repair,
 which added 306 more hold buffers in this run.
 
+The third trial (HB1xp67 alone) went on to GDS at 4 threads (clone of
+commit ``c80600d`` with ``HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_*`` in the
+slice's ``route.mk``; detailed route clean). The floorplan check on its
+routed database::
+
+  PASS  utilisation          47.7% (cells 4518 um2, macros 1873 um2), limit 48.0%
+
+with 3,631 HB1xp67 and 286 BUFx2 as hold cells. The flow's final report
+reads setup +13.56 ps and no hold violation, but 25 pins over the 320 ps
+slew limit (up to 325.62 ps), all on one net, ``net4274``: a BUFx10 with
+93 loads, the same kind of fanout net that the 30% slew margin of the
+global route's repair took in on the flow's own layouts (run
+clean-base2: a BUFx10 with 102 loads at 325.1 ps). No sign-off run was
+made on it.
+
 Verdict
 -------
 
 The strip slice signs off (SIGNOFF PASS) but misses the 48% utilization
-by 0.2 points; the level check ``make level-checks REVISION=strip`` will
-report it. Listed in ``signoff/pending`` as ``sdg_slice-strip:
-utilization``. The hold cells are the lever; a change to the slice's hold
-repair reroutes both revisions' slices, and with them both tops.
+by 0.2 points; the level check ``make level-checks REVISION=strip``
+reports it. Listed in ``signoff/pending`` as ``level_checks-strip``. The
+hold cells are the lever: HB1xp67 alone brings the strip slice to 47.7%,
+and leaves one fanout net 5.6 ps over the slew limit to be taken in. The
+slice's flow is not changed yet: a change to its hold repair reroutes both
+revisions' slices, and with them both tops.
 
 .. image:: images/sdg_slice_strip_routed.png
