@@ -58,4 +58,5 @@ clean-base3 (top)   sdg_top    base      GDS         -40.6     -295      -16.1  
 leaf-split          sdg_top    base      clock tree  not read  not read  not read   not run                 not run     not read
 cts-size10          sdg_top    base      clock tree  -9.8      not read  +2.7       not run                 not run     not read
 strip-slice         sdg_slice  strip     GDS         +17.2     0         +8.2       0                       clean       4,589
+strip-top           sdg_top    strip     GDS         -21.7     -118      -15.5      0 (before repair)       clean       8,462
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -61,8 +61,13 @@ TOP_FLOORPLAN_DIR             = $(TOP_BUILD)/$(REVISION)/floorplan
 -include $(TOP_FLOORPLAN_DIR)/area.mk
 export FOOTPRINT_TCL          = $(TOP_FLOORPLAN_DIR)/plan.tcl
 
+# Rows stop 1.6 um from the slices. The slices' power grid keeps 1.5 um
+# (pdn.tcl), and a rail on that halo's edge loses its vias: in the strip die
+# the north slices start at y = 158.11 um, the VSS rail at 156.6 um had no
+# via along slice 4, and the cells of the row below it, kept at a 1.5 um
+# halo, dropped up to 114 mV, 16.3% (run strip-top)
 export MACRO_ROWS_HALO_X      = 1.5
-export MACRO_ROWS_HALO_Y      = 1.5
+export MACRO_ROWS_HALO_Y      = 1.6
 export PDN_TCL                = flow/sdg_top/pdn.tcl
 export POST_FLOORPLAN_TCL     = flow/sdg_top/post_floorplan.tcl
 
