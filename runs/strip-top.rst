@@ -102,4 +102,39 @@ Other misses
   (``scan_lockup_5_2``) 104.7 ps after the mean at SS; the lockup
   latches had passed in run clean-base3.
 
+Project checks
+--------------
+
+Run as ``make project-checks REVISION=strip`` does, but with flat timing at
+one session at a time (``--threads 1``) beside the base top's detailed
+route, after a first attempt beside the sign-off run and that route ended
+with the route killed by the kernel for want of memory:
+
+- scan flush: PASS, the slice's 4 chains and the top's 17 chains (53,794
+  scan flops) on the routed netlists;
+- four-state, RTL and netlist: PASS;
+- level checks: FAIL on the strip slice's utilization alone (48.2%, see
+  run strip-slice); the slices' clock at the slow corner from -18.4 ps
+  (slices 4 to 7) to -0.6 ps (slices 0 to 3) against the top's
+  registers' mean, -14.2 to +2.4 ps at the fast corner, within 46.9 ps;
+  SLVT share 13.4%;
+- flat timing: FAIL::
+
+    mode   corner  setup ps   hold ps setup viol hold viol unannotated    cells
+    func   slow      -101.1       7.5        286         0           0   306792
+    shift  slow       326.7       7.5          0         0           0   306792
+    func   fast       148.3     -15.5          0        16           0   306792
+    shift  fast       622.0     -15.5          0        16           0   306792
+
+  The worst setup path is the one that leads the top's sign-off, the
+  parser's ``grp_data[303]`` into slice 7's ``u_input.input_data[303]``,
+  at -101.1 ps flat against -21.7 ps with the slice's timing view. Flat,
+  the path has an HB4xp67 hold cell at the parser's output (130.3 ps at
+  the slow corner), four BUFx6f repeaters across the spine, and the slice's
+  first cell, a hold buffer, at 210.6 ps with the slice's input wire; the
+  capture register's clock reads 485.4 ps against the launch's 584.8 ps.
+  The slice's view reads the input paths far more optimistically for
+  setup than its netlist does; that gap, not only the hold gap measured in
+  the specification (Clocking, Port budget reference), is open.
+
 .. image:: images/sdg_top_strip_routed.png
