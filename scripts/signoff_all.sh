@@ -8,8 +8,12 @@
 #
 #   0. the shared netlists: the slice's synthesis
 #   1. each slice to placement and its placed views; the top's synthesis
-#   2. each slice to GDS and its views  | each top to placement, bump file
-#   3. each top's clock tree to GDS     | each slice's sign-off run
+#   2. each slice to GDS, its views and | each top to placement, bump file
+#      its sign-off run
+#   3. each top's clock tree to GDS, and nothing beside them: a top's
+#      detailed route takes about 20 GB of the machine's 47, and with a
+#      third large session beside two of them the kernel stopped one for
+#      want of memory (run top-base4)
 #   4. each top's sign-off run, then the project's checks of each revision
 #   5. the pin comparison of the two routed tops and slices, after its own
 #      failure on a moved pin is seen
@@ -87,7 +91,9 @@ step top_synth make top-synth TOP_THREADS="$TOP_THREADS"
 # 2. The routed slices beside the tops' floorplans and placements
 for revision in $REVISIONS; do
     failed_before "$revision" slice_placed && continue
-    step "slice_$revision" make -o slice-synth slice-views REVISION="$revision" SLICE_THREADS="$SLICE_THREADS" &
+    { step "slice_$revision" make -o slice-synth slice-views REVISION="$revision" SLICE_THREADS="$SLICE_THREADS"
+      failed_before "$revision" slice || \
+          verdict "signoff_slice_$revision" signoff run signoff/sdg_slice.toml -D revision="$revision"; } &
     { step "top_place_$revision" make -o top-synth top-place REVISION="$revision" TOP_THREADS="$TOP_THREADS"
       bumps "$revision"; } &
 done
@@ -95,13 +101,11 @@ wait
 
 # 3. Each top from its clock tree, which reads its routed slice's views, to
 # its final report and GDS, the layout of record (the ECO stage on the routed
-# top, make top-eco, is for its last violations and not run here), beside
-# the slices' sign-off runs
+# top, make top-eco, is for its last violations and not run here)
 for revision in $REVISIONS; do
     failed_before "$revision" slice_placed slice top_place && continue
     step "top_$revision" make -o top-synth top-final REVISION="$revision" TOP_THREADS="$TOP_THREADS" \
         TOP_ROUTE_THREADS="$TOP_ROUTE_THREADS" &
-    verdict "signoff_slice_$revision" signoff run signoff/sdg_slice.toml -D revision="$revision" &
 done
 wait
 
