@@ -14,7 +14,8 @@
 #      detailed route takes about 20 GB of the machine's 47, and with a
 #      third large session beside two of them the kernel stopped one for
 #      want of memory (run top-base4)
-#   4. each top's sign-off run, then the project's checks of each revision
+#   4. each top's sign-off run in turn, then the project's checks of each
+#      revision
 #   5. the pin comparison of the two routed tops and slices, after its own
 #      failure on a moved pin is seen
 #
@@ -109,16 +110,17 @@ for revision in $REVISIONS; do
 done
 wait
 
-# 4. The tops' sign-off runs, then the project's checks of each revision,
+# 4. The tops' sign-off runs one after the other (two side by side took
+# more than the machine's memory, and the kernel stopped one, in run
+# strip-top), then the project's checks of each revision,
 # whose flat timing reads that revision's sign-off extraction of both levels
 # (in run clean-base2 the two ran side by side and flat timing could read a
 # half-written extraction). The checks of the two revisions share the
 # four-state run's folders, so they follow each other.
 for revision in $REVISIONS; do
     failed_before "$revision" top && continue
-    verdict "signoff_top_$revision" signoff run signoff/sdg_top.toml -D revision="$revision" &
+    verdict "signoff_top_$revision" signoff run signoff/sdg_top.toml -D revision="$revision"
 done
-wait
 for revision in $REVISIONS; do
     failed_before "$revision" top && continue
     step "project_checks_$revision" make project-checks REVISION="$revision"
