@@ -12,7 +12,8 @@ A DRC figure followed by (n) counts the detailed router's violations after
 its pass n, and "left" those at a stopped route. Runs top-trunk, top-trunk-eco and top-slew30-eco have no sign-off run: their WNS,
 TNS and hold are the flow's final report, as are those of the top in run
 clean-base; its slice row is the sign-off run's. The rows of runs clean-base2,
-slice-slew30, top-slew30 and clean-base3 are the sign-off runs'.
+slice-slew30, top-slew30, clean-base3, strip-slice, strip-top and top-base4 are the
+sign-off runs'.
 The ECO's global route of run top-trunk-eco2 allowed congestion without
 counting it, and its full detailed route cleared it. The DRC of runs top-route-hb,
 top-port-hold and top-trunk-eco2 is the sign-off check's, on the 328 windows it sampled of the
@@ -59,4 +60,5 @@ leaf-split          sdg_top    base      clock tree  not read  not read  not rea
 cts-size10          sdg_top    base      clock tree  -9.8      not read  +2.7       not run                 not run     not read
 strip-slice         sdg_slice  strip     GDS         +17.2     0         +8.2       0                       clean       4,589
 strip-top           sdg_top    strip     GDS         -21.7     -118      -15.5      0 (before repair)       clean       8,462
+top-base4           sdg_top    base      GDS         -19.5     -77       -22.5      0 (before repair)       clean       8,270
 ==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

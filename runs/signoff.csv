@@ -44,16 +44,16 @@ sdg_top-base,bench_port_cycles_per_draw,33.09
 sdg_top-base,bench_power_window_end_ns,2421.9
 sdg_top-base,bench_power_window_start_ns,354.6
 sdg_top-base,bench_replay_cycles,32
-sdg_top-base,cell_area_um2,8174.93
+sdg_top-base,cell_area_um2,8270.48
 sdg_top-base,core_area_um2,164881
 sdg_top-base,die_area_um2,166011
 sdg_top-base,excepted_endpoints,440
 sdg_top-base,exceptions,12
-sdg_top-base,hold_slack_ns,-0.016052
+sdg_top-base,hold_slack_ns,-0.022455
 sdg_top-base,max_delays_ns,0.938
 sdg_top-base,period_ns,0.938
-sdg_top-base,power_mw,597.633
-sdg_top-base,setup_slack_ns,-0.040604
+sdg_top-base,power_mw,599.383
+sdg_top-base,setup_slack_ns,-0.019534
 sdg_top-base,synth_cells,40508
-sdg_top-base,timed_endpoints,51096
-sdg_top-base,wire_length_um,1.0663e+06
+sdg_top-base,timed_endpoints,51094
+sdg_top-base,wire_length_um,1.06931e+06
