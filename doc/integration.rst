@@ -120,8 +120,7 @@ Revisions and runs
 ------------------
 
 The table gives the layout that each revision's views are made from. Runs are
-those of the project's run table, and the layout of record of the base
-revision is that of run clean-base3. The sha256 is that of the routed database
+those of the project's run table. The sha256 is that of the routed database
 (``6_final.odb``), as it stands in the manifest and in the sign-off report.
 
 .. list-table::
@@ -138,26 +137,24 @@ revision is that of run clean-base3. The sha256 is that of the routed database
      - ``fb9eff8a1ade43ed912d96814640de618f87cbe86ab911db22d9db00fc2a6229``
    * - base
      - ``sdg_top``
-     - run clean-base3
-     - ``a4e8f6baba15e7f216cd0297b989430f535005393644fdf1539097dcc8b4297c``
+     - run top-base4
+     - ``959da7e29464498cd9b651d74c2210ab1db8b2c6ade0163533af4fac2f9fe60b``
    * - strip
      - ``sdg_slice``
-     - the strip revision is not yet routed
-     - none, and ``make handoff REVISIONS=strip`` stops
+     - run strip-slice
+     - ``6f935328587345e73fdbf724e9c16bd1fb08a49f02a902bfd9034a473fd6b400``
    * - strip
      - ``sdg_top``
-     - the strip revision is not yet routed (its top is placed, see the pin
-       table)
-     - none
+     - run strip-top
+     - ``80cb3f14ecc0c3b3388f33542e60709807680caa3f39e415cbc6e4d0b591b12e``
 
 The SPEF views, and the extraction that the top's models and the SDC views
-read, come from the sign-off runs of run clean-base3
-(``build/signoff/sdg_slice-base`` and ``build/signoff/sdg_top-base``), whose
-reports hold the same database sha256. For the strip revision the target stops with the following line:
-
-::
-
-  handoff: revision strip is not routed: build/sdg_slice/strip/results/asap7/sdg_slice/strip/6_final.odb is missing
+read, come from the sign-off runs of those runs (``build/signoff/sdg_slice-base``,
+``build/signoff/sdg_top-base``, ``build/signoff/sdg_slice-strip`` and
+``build/signoff/sdg_top-strip``), whose reports hold the same database
+sha256. ``make handoff REVISIONS="base strip"`` built both revisions' views
+from them; a revision without its routed databases stops the target
+(``make handoff-self-test``).
 
 Estimates
 ---------
@@ -174,8 +171,10 @@ The following figures in the views are estimates.
   tree path arc. Its value is the mean clock arrival at the level's own
   registers at that corner, one figure without slew or load dependence. The
   top's clock tree was balanced against the slice's figure, and in run
-  clean-base3 the registers of slices 0 to 3 arrive 22.2 to 24.0 ps after the
-  top's registers' mean at the fast corner (level checks). The values in the
+  top-base4 the slices' registers arrive 14.5 to 19.0 ps before the top's
+  registers' mean at the slow corner and 5.5 to 7.3 ps before it at the fast
+  corner (level checks; run clean-base3: 22.2 to 24.0 ps after
+  it at the fast corner for slices 0 to 3). The values in the
   base revision's models, from the layout of run clean-base3, are given in
   the following table.
 
@@ -438,8 +437,10 @@ and layer and in the same order, 9.38 µm lower with the north edge::
   PASS 114 north pins keep x and layer, -9.38 um with the north edge
   PASS north pin order equal (114 pins)
 
-No run record covers the strip top of the current outline yet, and the strip
-revision is not yet routed.
+On the routed tops and slices of runs top-base4, strip-top, clean-base3 and
+strip-slice, ``make pin-compare`` gives the same result and adds the slices'
+708 pins, equal in layer and shape from the spine edge; it is seen to fail on
+a pin moved by one track (``make pin-compare-self-test``).
 
 Scan
 ====
@@ -484,8 +485,9 @@ is fed from a bump array on a 50 µm pitch for each rail. In the static IR-drop
 analysis each bump is a set of source points on the M9 straps under its 16 µm
 pad. For the base revision these are 65 ``VDD`` bumps at 475 points and 60
 ``VSS`` bumps at 425 points (``signoff/sdg_top_power_base.toml``, generated
-by ``flow/sdg_top/bumps.py`` from the top's floorplan). The strip revision has
-no bump file yet.
+by ``flow/sdg_top/bumps.py`` from the top's floorplan). The strip revision's
+file, ``signoff/sdg_top_power_strip.toml``, has the same M9 points as the
+base revision's.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 since their drops add. The sign-off figures of run clean-base3 are given in
@@ -543,26 +545,37 @@ in the following table.
    * - ``sdg_top``
      - base
      - not signed off (SIGNOFF FAIL)
-     - run clean-base3, 25 checks passed. Open: setup -40.6 ps at SS on 31
-       endpoints (the AXI read data into the capture register), hold
-       -15.1 ps at FF on 74 endpoints and -16.1 ps at SS on 2, 9 pins over
-       the slew limit at SS and 13 at FF, and 99 register clock pins over the
-       60 ps clock slew at TT.
-       The ``record`` check failed against the figure recorded from run
-       clean-base2.
+     - run top-base4, 26 checks passed; the failed item was a pending row
+       under which nothing failed any more (electrical), since narrowed to
+       the strip revision. Open: setup -19.5 ps at SS on 9 endpoints (the
+       merge queues into the gather), hold -22.5 ps at SS on the chain
+       input ``scan_in[13]``, 5 register clock pins at up to 70.3 ps
+       against 60 ps at TT, one lockup latch 57.3 ps off the port
+       registers' mean against 46.9 ps. IR drop 2.31%.
    * - ``sdg_slice``
      - strip
-     - not run
-     - the strip revision is not yet routed
+     - SIGNOFF PASS
+     - run strip-slice, 28 checks passed: setup +17.2 ps (SS), hold +8.2 ps
+       (FF), IR drop 0.43%. Its utilization, 48.2%, is over the 48% limit
+       (level checks).
    * - ``sdg_top``
      - strip
-     - not run
-     - the strip revision is not yet routed
+     - not signed off (SIGNOFF FAIL)
+     - run strip-top, 25 checks passed. Failed: the VSS drop, 16.26% on one
+       rail under slice 4 that lost its vias to the slices' grid halo, and
+       ``record`` (the figures are not yet recorded). Open: setup -21.7 ps
+       at SS on 20 endpoints (the parser into slice 7), hold -15.5 ps at FF
+       on 10, 3 slew pins at 377.9 ps, 3 register clock pins at 61.4 ps, one
+       lockup latch 104.7 ps off the port registers' mean.
 
-The project's own checks on the base revision (run clean-base3) pass for the
-scan flush, the four-state simulation and the level checks. Flat timing across
-the levels fails with -61.5 ps of setup at the slow corner (the AXI read data
-into the capture register) and -20.3 ps of hold at the fast corner (the
-parser's group data into the input registers of slices 0 to 3). The base
-revision's views of ``sdg_top`` are therefore made from the best routed
-database, which is not signed off.
+The project's own checks: the scan flush and the four-state simulation pass on
+both revisions (the base top's scan flush on a second attempt, after its
+Verilator build broke off beside other runs); the level checks pass on the
+base revision and fail on the strip slice's utilization; flat timing fails
+on both: base -52.8 ps of setup at the slow corner and -22.5 ps of hold (run
+top-base4), strip -101.1 ps and -15.5 ps (run strip-top), its worst setup on
+the parser's data into slice 7's inputs. The pin comparison of the two
+routed tops and slices passes: 880 west, east and south pins equal in
+position and layer, 114 north pins with the same x, layer and order 9.38 um
+lower, 708 slice pins equal from the spine edge. The views of both revisions
+are therefore made from the best routed databases, which are not signed off.

@@ -176,4 +176,46 @@ wires (an OA22x2 after a BUFx10 with 48 loads at 129.6 ps, an OA211x2 at
 99.5 ps into an OR2x2 at 88.3 ps). The chain input ``scan_in[13]`` still
 misses hold at every corner.
 
+Project checks
+--------------
+
+``make project-checks REVISION=base`` beside the hand-off views' build:
+
+- four-state, RTL and netlist: PASS;
+- level checks: PASS. The slices' registers arrive 14.5 to 19.0 ps before
+  the top's registers' mean at the slow corner and 5.5 to 7.3 ps before it
+  at the fast corner, all eight within 4.5 ps of each other (run
+  clean-base3: slices 0 to 3 at +19 to +24 ps, 16 to 20 ps after slices 4
+  to 7); SLVT share 12.1%;
+- scan flush: the slice's chains PASS; the top's build broke off in
+  Verilator (``Vsdg_slice___024root.h:5: error: unterminated #ifndef``)
+  beside the flat timing and hand-off sessions, and ran again alone (see
+  below);
+- flat timing: FAIL::
+
+    mode   corner  setup ps   hold ps setup viol hold viol unannotated    cells
+    func   slow       -52.8     -22.5         94         1           0   299178
+    shift  slow       323.9     -22.5          0         1           0   299178
+    func   fast       151.8     -11.0          0        31           0   299178
+    shift  fast       615.4     -11.0          0        31           0   299178
+
+  (run clean-base3 with the same reference: -56.6 ps, hold -16.1 ps slow
+  and -20.3 ps fast on 331 endpoints).
+
+Pin comparison
+--------------
+
+``make pin-compare-self-test`` (the comparison fails on one west pin and
+on one slice pin moved by one track) and ``make pin-compare`` on the
+routed tops of runs top-base4 and strip-top and the routed slices of runs
+clean-base3 and strip-slice::
+
+  PASS same 994 ports
+  PASS 880 west, east and south pins equal in position and layer
+  PASS 114 north pins keep x and layer, -9.38 um with the north edge
+  PASS north pin order equal (114 pins)
+  PASS same 708 slice pins
+  PASS slice pins equal in layer and shape from the spine edge
+  all floorplan checks passed
+
 .. image:: images/sdg_top_base_base4_routed.png

@@ -11,203 +11,145 @@ top level `sdg_top` over eight copies of the hardened slice `sdg_slice`, each wi
 eight 64x64 two-port SRAMs, in two revisions: `base` and `strip` (the north edge
 cedes 9.38 um to the binning unit).
 
-![State slice, base revision, routed and signed off on the derived outline (runs slice-slew30 and clean-base3): eight SRAMs on the north edge, pins on the spine edge (south)](runs/images/sdg_slice_base_slew30_routed.png)
-
-![Top, base revision, routed on the signed-off slice (run clean-base3): eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_clean3_routed.png)
+![Top, base revision, routed (run top-base4): eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_base4_routed.png)
 
 ## Status
 
-Figures come from run clean-base3 (`make signoff REVISIONS=base` from a
-clean checkout, flow of commit `75bc875`; commit `44e81cb` only
-restructures the clock balancing script, which gave the same chains on
-the same placement), unless a row names another run; the
-run records in `runs/` give their report lines. Runs slice-slew30 and
-top-slew30 were the layouts of record before it.
+**The block is not signed off, and release 1.0 is not declared.** The
+figures below come from the runs that each row names: top-base4 and
+strip-top (the tops, flow of commit `6526b5f`), strip-slice (the strip
+slice, the slice's flow unchanged since commit `8930366`) and clean-base3
+(the base slice, flow of commit `75bc875`). `runs/` holds each
+run's record with its report lines, and `signoff/pending` lists every open
+item with its figure and run. The flow at the head of `main` adds what
+these runs found (rows stop 1.6 um from the slices; the tops' sign-off
+runs follow each other); no run has yet been made on it.
+
+| Level | Base | Strip |
+|---|---|---|
+| `sdg_slice` | **SIGNOFF PASS**, 27 checks (run clean-base3) | **SIGNOFF PASS**, 28 checks (run strip-slice); utilization 48.2% against 48% (level checks) |
+| `sdg_top` | SIGNOFF FAIL, 26 checks passed; the failed item was a pending row under which nothing failed any more (electrical), since narrowed to the strip; open: setup -19.5 ps, hold -22.5 ps, clock slew 70.3 ps on 5 pins, one lockup latch's clock spread (run top-base4) | SIGNOFF FAIL, 25 checks passed; failed: IR drop (16.3% VSS on one rail) and record; open: setup -21.7 ps, hold -15.5 ps, 3 slew pins, clock slew and spread (run strip-top) |
+| Project checks | four-state and level checks pass; flat timing fails (setup -52.8 ps, hold -22.5 ps); the top's scan flush passed in run clean-base3 and is run again on this layout (run top-base4) | scan flush and four-state pass; flat timing and level checks fail (run strip-top) |
+| Pin comparison (both revisions) | **pass** on the two routed tops and slices: 880 west, east and south pins equal, 114 north pins at the same x, layer and order 9.38 um lower, 708 slice pins equal (runs top-base4 and strip-top) | |
+
+What is missing for sign-off, in order (each a row of `signoff/pending`):
+
+1. Top setup at the slow corner: base -19.5 ps on 9 endpoints (the merge
+   queues' read slot into the gather's lane registers, twelve levels with two
+   long wires), strip -21.7 ps on 20 (the parser into slice 7's inputs). The
+   AXI read data into the capture register, -40.6 ps in run clean-base3, is
+   at -11.6 ps on the base top, through a hold cell that the general hold
+   repair, which places one cell type for the whole design, put inside the
+   nibble count.
+2. Top hold: base -22.5 ps at SS on the chain input `scan_in[13]`; strip
+   -15.5 ps at FF on a scan hop in the fence.
+3. Flat timing across the levels: base -52.8 ps, strip -101.1 ps of setup,
+   at the slices' inputs. The slice's timing view reads those input paths
+   far more optimistically than its netlist (-21.7 ps against -101.1 ps on
+   the same strip path); the hold gap (median 7.2 ps, largest 14.7 ps) is
+   in the specification (Clocking, Port budget reference).
+4. Register clock slew at TT: 5 pins at 70.3 ps (base), 3 at 61.4 ps
+   (strip), against 60 ps (99 pins at 96.7 ps before the tree's leaves were
+   bounded to ten sinks); one lockup latch per revision off the port
+   registers' mean (57.3 and 104.7 ps against 46.9 ps).
+5. Strip only: the VSS drop of 16.3% on one rail under slice 4, which lost
+   its vias to the slices' grid halo (fixed in the flow since: rows stop
+   1.6 um from the slices; not yet routed); 3 slew pins at 377.9 ps; the
+   strip slice's utilization, 48.2% against 48% (the hold repair's BUFx2
+   cells; HB1xp67 alone gave 47.7% in a trial); the strip top's figures
+   not yet recorded.
+6. The two-revision `make signoff` has not run end to end, so the release
+   run, its `--release` verdicts and release 1.0 are still to come. The
+   ECO stage's incremental route (`ECO_FULL_ROUTE = 0`, with the nets of
+   cells beside each changed cell routed again) is not yet tried.
+
+Locked limits: `sdg_top.limits.toml` now gives the top twice its
+synthesized logic (80,000 cells) and each level a goal on its die area;
+both levels meet their goals (slice 14,101 and 13,411 um², die 166,011
+and 160,059 um²).
 
 The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
-`29698e1`).
+`29698e1`); both revisions use one netlist of each level. The outline of
+RTL freeze (slice 150.066 x 93.960 um base, 150.066 x 89.370 um strip;
+die 634.6 x 261.6 um and 634.6 x 252.22 um) is derived in the
+specification (Floorplan, Outline at RTL freeze).
 
-- **Slice: signed off on the derived outline.** In run clean-base3 the
-  slice (at 8 threads) ends in SIGNOFF PASS with 27 checks passed and
-  nothing pending, at 45.5% of the 150.066 x 93.960 um outline: setup
-  +14.1 ps, hold +9.3 ps, IR drop 0.49%. It is the same layout as run
-  slice-slew30's at 3 threads (same cells, wire length and vias).
-- **Top: routed once, SIGNOFF FAIL on the record item, otherwise open.** On
-  that slice the top's sign-off run in both modes passes 25 checks, among
-  them the port registers' clock spread (41.3 ps against 46.9 ps, 67.4 ps in
-  run top-slew30) since the clock tree's leaves are balanced (commit
-  `094bc72`), levels, DRC, LVS and IR drop (2.31% against 2.5%). Open, each
-  on the pending list: setup -40.6 ps on 31 endpoints (the AXI read data
-  into the capture register), hold -15.1 ps at FF on 74 endpoints (the
-  parser into the slices' inputs, chain inputs), 9 to 13 pins over the
-  slew limit, and 99 register clock pins over the 60 ps clock slew at TT
-  on two wide leaves of the register tree. `record` failed because the
-  recorded setup figure was run clean-base2's (-13.1 ps); the figures were
-  recorded again from this run. Run top-slew30 read -19.6 ps setup and
-  -23.1 ps hold, with the clock spread failing.
-- **Level checks pass on the derived outline** (`make project-checks` in
-  run clean-base3, figures in the table). The scan flush and the
-  four-state runs pass; flat timing fails (see Open items).
-- **`make signoff REVISIONS=base` ran to its end** from a clean checkout
-  (run clean-base3): 4 h 31 min from its first start, with three commits to
-  the top's clock tree and repair scripts brought in while it ran and one
-  restart at the top's global route; the second invocation took 2 h 28 min
-  from up-to-date stages. It ends in "not signed off" for the top's misses.
-  Run clean-base2 took 3 h 43 min.
+## Targets and measured figures
 
-Each miss of the layout of record (run clean-base3) is a row in
-`signoff/pending`.
-
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Base | Strip |
 |---|---|---|---|
-| Replay cycles per 32-group draw, 128 changes | at most 32 | 32.00 | bench `workload` |
-| Port cycles per draw (headers and buckets included) | stated, about 33.1 | 33.09 | bench `workload` |
-| Latency, AXI beat to last change on the state bus | at most 12 cycles | 12 | bench `latency` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, slice 29 / 20 | sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | top 99.9% / 99.4%, slice 100% / 100% | sign-off `coverage` |
-| Slice sign-off checks | SIGNOFF PASS | **PASS**: 27 passed, none pending, on the derived outline (28 in slice-slew30, run in the working tree, where `lock` also passed; in the clone of run clean-base3 `lock` found no locked copy to compare and was not applicable; 27 on the first outline in slice-route-edge); FAIL on slew alone in clean-base2 | clean-base3, slice-slew30 |
-| Slice setup / hold, func, worst corner | 0 ps | +14.1 ps (SS) / +9.3 ps (FF) | clean-base3, slice-slew30 (sign-off `slack`) |
-| Slice DRC, LVS, routing, parasitics, equivalence, gate simulation, slew | clean | all pass (slew: 12 pins over, up to 325.1 ps, in clean-base2) | clean-base3, slice-slew30 |
-| Slice static IR drop | 0.5% | 0.49% (0.72% VDD at a pin-edge buffer before the edge rows were kept clear) | clean-base3, slice-route-grid |
-| Slice power, workload | stated | 71.3 mW | clean-base3 |
-| Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 30,983 routed | clean-base3 |
-| Slice utilization | 45.6% base, 48% after the strip | 45.5% routed base on the derived outline (`make level-checks`; 45.5% in clean-base2 too); 46.3% on the first outline; 45.0% placed strip on the first outline | clean-base3, slice-route-edge, strip-place-freeze |
-| Slice scan flush | every chain | 4 chains of 1,354 and 1,355, pass on the routed slice | clean-base3 (`make scan-flush`) |
-| SLVT share | at most 25% | slice 12.9%, top 11.9% (routed; 11.5% in top-slew30) | clean-base3 (`make level-checks`) |
-| Channels, pin sides, macro orientation | 10 um, spine edge, MX south row, FN/N pairs | pass | clean-base3 (`make level-checks`) |
-| Four-state simulation after reset | no unknown control output | pass (3,000 core samples; 1,500 on the netlist) | clean-base3 (`make four-state`) |
-| Top's own cells (plan 34,000) | 1.5 x 32,000 | 40,516 synthesized, 45,608 placed at RTL freeze (38,578 synthesized before) | top-trunk |
-| Top placement, slow / fast, ideal clocks | 0 ps | setup -0.8 ps / hold +5.9 ps at RTL freeze (-8.2 ps / +8.8 ps before) | top-trunk, top-route-base |
-| Top sign-off checks | SIGNOFF PASS | FAIL: 25 passed; slack, electrical and clocks open (pending); `record` failed against run clean-base2's recorded setup, recorded again since; DRC passes; `lock` not applicable in the clone (top-slew30: OPEN, 27 passed, `lock` among them) | clean-base3 |
-| Top setup / hold, func, sign-off extraction | 0 ps | SS -40.6 ps (31 endpoints, 26 of them the AXI read data into the capture register) / FF -15.1 ps (74 endpoints, 70 of them the parser into the slices' inputs), SS -16.1 ps and TT -14.2 ps (2, `scan_in[12]`); top-slew30: -19.6 ps / -23.1 ps; clean-base2: -13.1 ps / -25.7 ps | clean-base3 (sign-off `slack`) |
-| Top slew | 320 ps | 9 pins over at SS (372.1 ps), 13 at FF (328.8 ps); 13 and 24 in top-slew30, 1 pin in clean-base2 | clean-base3 (sign-off `electrical`) |
-| Top port registers' clock spread | 46.9 ps | **pass**, 41.3 ps; clock slew 96.7 ps at TT on 99 register pins of two wide leaves against 60 ps (top-slew30: 67.4 ps, 137.7 ps on the lockup latches; clean-base2: 67.1 ps, 180.1 ps) | clean-base3 (sign-off `clocks`) |
-| Top static IR drop | 2.5% | 2.31% (2.76% on the first outline's die in top-trunk-eco2) | clean-base3, top-slew30 (sign-off `ir`) |
-| Top power | stated | 597.6 mW (the eight slices from their own run) | clean-base3 (sign-off `power`) |
-| Top detailed route | no violations | 0 after eight passes, the only full route (24,930 after the first, 1 h 8 min at 12 threads); 8 passes in top-slew30 | clean-base3 |
-| Top global route | no overflow | 0 at the placement's 15% reduction | top-port-hold, top-trunk |
-| Top with the slices' clock trunk, RTL at freeze (flow's reports) | 0 ps | global route -90.5 ps, TNS -9.6 ns, hold -24.1 ps; routed, final report -104.3 ps, TNS -11.1 ns, hold -23.5 ps (top-port-hold: -214.7 ps, -57.1 ns); no sign-off run | top-trunk |
-| Top ECO, full route (flow's final report) | 0 ps | on top-slew30: setup -19.6 to -15.4 ps, hold -15.1 to -13.6 ps, slew pins 13 to 16; on top-trunk: setup -35.7 ps, TNS -0.24 ns, hold -23.4 ps, 66 slew violations | top-slew30-eco, top-trunk-eco2 |
-| Top repairs at the end of global routing (flow's figures) | 0 ps | setup -108.8 ps to +15.1 ps, slew pins 68 to 3, hold -37.4 ps to -17.2 ps; final report -39.5 ps, TNS -0.27 ns, hold -18.9 ps, 9 slew pins (clean-base2: -81.2 to +16.1 ps, final -13.1 ps) | clean-base3 |
-| Top crossings | every crossing listed | pass | clean-base3 (sign-off `crossings`) |
-| Top scan flush | every chain | 17 chains, 53,794 scan flops, pass on the routed netlists | clean-base3 (`make scan-flush-top`) |
-| Flat timing, routed (sign-off extraction) | 0 ps | func setup -61.5 ps (slow, 86 endpoints, the AXI read data into the capture register), hold -2.6 ps (slow, 1) and -20.3 ps (fast, 328, the parser into the slices' input registers); shift passes (hold +20.4 ps slow, +0.3 ps fast); top-slew30: -26.9, -30.8, -21.4 ps, shift hold -17.9 ps | clean-base3 (`make flat-timing`) |
-| Slice clock against the top's registers | within 46.9 ps | slow +20.2 ps, fast +24.0 ps (`u_slice1`; slices 0 to 3 are 22 to 24 ps late at the fast corner); top-slew30: -23.0 ps and -5.1 ps | clean-base3 (`make level-checks`) |
-| Pin comparison between revisions | no difference on kept edges | clean at placement | top-place-strip |
+| Replay cycles per 32-group draw, 128 changes | at most 32 | 32.00 (bench `workload`) | same netlist |
+| Port cycles per draw (headers and buckets included) | stated, about 33.1 | 33.09 (bench `workload`) | same netlist |
+| Latency, AXI beat to last change on the state bus | at most 12 cycles | 12 (bench `latency`) | same netlist |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, slice 29 / 20 (sign-off `mutants`) | same |
+| Coverage, lines / branches | 90% / 90% | top 99.9% / 99.4%, slice 100% / 100% | same |
+| Slice setup / hold, worst corner | 0 ps | +14.1 / +9.3 ps (clean-base3) | +17.2 / +8.2 ps (strip-slice) |
+| Slice static IR drop | 0.5% | 0.49% (clean-base3) | 0.43% (strip-slice) |
+| Slice power, workload | stated | 71.3 mW (clean-base3) | 71.5 mW (strip-slice) |
+| Slice utilization | 48% after the strip | 45.5% (clean-base3) | **48.2%** (strip-slice) |
+| Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 30,983 routed (clean-base3) | same netlist |
+| Slice die area | at most 14,101 um² | 14,100 um² (150.066 x 93.960 um) | 13,411 um² (strip-slice) |
+| Top sign-off checks | SIGNOFF PASS | FAIL: 26 passed, slack and clocks open, electrical failed on a stale pending row (top-base4) | FAIL: 25 passed, IR drop and record failed, slack, clocks and electrical open (strip-top) |
+| Top setup / hold, sign-off extraction | 0 ps | -19.5 ps (SS) / -22.5 ps (SS) (top-base4; clean-base3: -40.6 / -16.1 ps) | -21.7 ps (SS) / -15.5 ps (FF) (strip-top) |
+| Top slew | 320 ps | 0 pins over (top-base4; 9 and 13 in clean-base3) | 3 pins, 377.9 ps (strip-top) |
+| Top register clock slew, TT | 60 ps | 70.3 ps on 5 pins (top-base4; 96.7 ps on 99 in clean-base3) | 61.4 ps on 3 pins (strip-top) |
+| Top port registers' clock spread | 46.9 ps | 57.3 ps, one lockup latch (top-base4; 41.3 ps in clean-base3) | 104.7 ps, one lockup latch (strip-top) |
+| Top static IR drop | 2.5% | 2.31% (top-base4) | **16.26%** VSS on one rail (strip-top) |
+| Top power, workload | stated | 599.4 mW (top-base4) | 601.4 mW (strip-top) |
+| Top detailed route | no violations | 0 after eight passes (top-base4) | 0 after eight passes (strip-top) |
+| Top's own cells (plan 34,000) | at most 80,000 | 40,508 synthesized | same netlist; 37,857 at sign-off, buffers and ties aside (strip-top) |
+| Top die area | at most 166,012 um² | 166,011 um² | 160,059 um² |
+| SLVT share | at most 25% | top 12.1%, slice 12.9% (top-base4, clean-base3) | top 13.4% (strip-top) |
+| Slices' clock against the top's registers | within 46.9 ps | -19.0 to -14.5 ps slow, -7.3 to -5.5 ps fast (top-base4) | -18.4 to +2.4 ps (strip-top) |
+| Scan flush | every chain | slice 4 chains pass (top-base4 checks); top 17 chains, 53,794 flops, pass (clean-base3) | slice and top pass (strip-top) |
+| Four-state after reset | no unknown control output | pass (top-base4) | pass (strip-top) |
+| Flat timing, both modes | 0 ps | setup -52.8 ps, hold -22.5 ps (top-base4) | setup -101.1 ps, hold -15.5 ps (strip-top) |
 
-## RTL freeze
-
-The RTL is frozen at commit `b385670`. The slice's RTL is that of commit
-`29698e1`, unchanged since. The top's last changes, each called for by the
-first routed top, are: clock-gate enables of the capture's beat register and
-the parser's bitmap and search state from registers alone, not from
-`axi_rvalid` (setup misses of those enables at sign-off and in the flow's
-report of run top-port-hold); the gather's lanes put in rank order beside the
-prefix sums, an equivalent form proven against the old one (the path into the
-gather register missed setup by 215 ps); and a reset value for `sb_token_err`
-(the four-state run saw it unknown after reset). The specification
-(Floorplan, Outline at RTL freeze; Merge, gather and draw fence; Bucket walker
-and record parser) gives the reasons. The routed top of record was made from
-the RTL before these changes. The routed base slice of the first pass
-counted 6,306.9 um², which gave the outline that the runs of this pass use
-(148.770 x 93.150 um snapped, die 629.4 x 260.0 um). The signed-off base slice
-(run slice-route-edge) counts 6,418.2 um² (standard cells 4,458.3, taps 87.3,
-SRAMs 1,872.6) with its larger hold repair, and 48% after the strip then gives
-a slice of 150.1 x 93.8 um (base) and 150.1 x 89.11 um (strip), snapped to
-150.066 x 93.960 um and 150.066 x 89.370 um, and a die of 634.6 x 261.6 um
-(base) and 634.6 x 252.22 um (strip). The derivation is in the specification
-(Floorplan, Outline at RTL freeze). The flow uses this outline from commit
-b93cbff on. Both levels were routed and run through sign-off on it (runs
-clean-base2, slice-slew30, top-slew30 and clean-base3): the slice signs
-off, the top ends open.
-
-## Open items
-
-- Top setup -40.6 ps at SS on 31 endpoints (run clean-base3): 26 are the
-  AXI read data into the capture's beat register, whose forked ports got
-  their own hold delay cells after the tree (`port_hold.tcl`, up to each
-  load's setup slack less a margin) and then lost more to the routed wires
-  than the margin allowed; 5 are the merge queue into the gather (-31.5
-  ps), the miss of run top-slew30 (-19.6 ps there).
-- Top hold at FF, 74 endpoints up to -15.1 ps (run clean-base3): 70 are
-  the parser's group data into the inputs of slices 0 to 3 (up to
-  -10.1 ps), whose clock arrives 22 to 24 ps after the top's registers'
-  mean at the fast corner (level checks); two the chain inputs
-  `scan_in[12]` and `scan_in[13]` into merge data registers' scan inputs
-  (-16.1 ps and -7.0 ps at SS); two `axi_rlast` into the burst queue. The
-  `axi_arready` miss of run top-slew30 (-23.1 ps) is gone with the
-  balanced leaves.
-- Top clock slew: 99 register clock pins over 60 ps at TT, up to 96.7 ps
-  (run clean-base3). 30 hang on `clkbuf_leaf_24_clk_core_regs`, whose
-  registers spread over x = 360 to 491 um along the spine, and 28 on
-  `clkbuf_leaf_27`. The leaves were already that wide after the tree:
-  `clkbuf_leaf_24`, `_27` and `_37` drive 30 registers each over 94 to
-  131 um of the spine (x = 358 to 491 um), `clkbuf_leaf_7` 31 over x = 15
-  to 108 um, although the tree is built with a 20 um cluster diameter
-  (`CTS_ARGS`). Cutting such leaves after the tree (trial run leaf-split,
-  not in the flow) took the worst register clock slew from 90.4 to 66.3 ps
-  at the clock tree but left registers of a cut leaf up to 194 ps late.
-  Not yet tried: a smaller cluster size for the tree builder. The lockup
-  latches, which led this check in run top-slew30 (137.7 ps), now pass: each latch more than 25 um from its clock driver
-  gets a buffer beside it (commit `094bc72`).
-- Top slew: 9 pins at SS (372.1 ps) and 13 at FF over 320 ps (run
-  clean-base3).
-- The ECO stage on the routed top (`make top-eco`) gained 4 ps of setup and
-  1.5 ps of hold on run top-slew30's top for a full detailed route (run
-  top-slew30-eco): its global-route estimate read +8.8 ps where the rerouted
-  extraction read -15.4 ps. It stays out of `make signoff`.
-- Flat timing across the levels fails (run clean-base3): func setup -61.5 ps
-  at the slow corner (the AXI read data into the capture register), hold
-  -2.6 ps (slow) and -20.3 ps (fast, 328 endpoints: the parser's group data
-  into the input registers of slices 0 to 3, whose clock arrives 22 to 24 ps
-  after the top's registers' mean at the fast corner). Shift mode passes.
-  Hold inside a block reads worse flat than alone by a few ps, which the
-  slice's 15 ps margin covers; the top's misses do not have that margin.
-- Locked limit: `signoff/sdg_top.limits.toml` gives the top 32,000 cells
-  against the plan's 34,000 and the 40,508 that its logic synthesizes to at
-  freeze; the size check uses the 1.5x bar and passes.
-- The ECO stage on the routed top routes every signal net again when it
-  runs (`ECO_FULL_ROUTE = 1`); an incremental route stopped on DRT-1231 in
-  run top-trunk.
-- The top's setup repair removes no buffer since commit `75bc875`: in run
-  clean-base3 its first pass removed 41 and took the worst slack from
-  -99.7 ps to -389.0 ps at a slice's input while TNS improved.
-- The slice's remaining mutant survivor (rank stage, `present`) changes only
-  packet lanes that are not valid, which the interface leaves undefined.
-- `sdg_burst_queue` and `sdg_draw_queue` repeat the same FIFO body.
-- The strip revision was taken to placement only (strip-place-freeze), on
-  the first outline.
-- The repair log's "Inserted N hold buffers" counts its last pass only; the
-  figures of 682 and 96 hold buffers in earlier records were read from it.
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog RTL, one module per file (`sdg_top`, `sdg_slice` and their units, wrappers) |
-| `sim/` | behavioural model of the `fakeregfile_64x64` two-port SRAM |
-| `tb/` | self-checking top-level testbench `sdg_tb`, with L2, front-end and ring models |
-| `model/` | Python reference model and the Murphi models of the slice pipeline and the merge |
-| `tests/` | case generator; `tests/cases/` holds its generated inputs and expected results |
-| `constraints/` | SDC of both levels, functional and scan shift |
-| `flow/` | ORFS configurations, floorplan generators, power grid, scan and hooks, floorplan checks |
-| `signoff/` | sign-off configurations, locked limits, pending list |
-| `designs/` | design descriptions read by the sign-off command |
-| `doc/` | specification, interface, design review table, integration notes |
-| `runs/` | run table and records, with layout pictures |
-
-## Use
+## Build, test and hand-off
 
 The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
-the slice flow through placement with its placed-report gate and floorplan check,
-the checks' own failure on bad inputs, the placed slice's views, and
-`signoff run --early` on the placed slice and on the top's synthesized netlist.
-It took 17 minutes in a clean clone with an empty HOME (commit `351a5c4`) while other runs shared the machine.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the slice flow through placement with its placed-report gate and
+floorplan check, the checks' own failure on bad inputs, the placed slice's
+views, and `signoff run --early` on the placed slice and on the top's
+synthesized netlist. It took 17 min 29 s in a clean clone with an empty
+HOME (commit `c80600d`) while other runs shared the machine.
+
+Every result, from a clean checkout:
+
+    make signoff REVISIONS="base strip"   every level of both revisions to GDS, sign-off runs,
+                                          project checks and the pin comparison
+    make handoff REVISIONS="base strip"   hand-off views under build/handoff/<revision>/<level>
+    make release-verdicts                 the sign-off command's release bars at each level
+
+`make signoff` (`scripts/signoff_all.sh`) takes both revisions through each
+phase side by side, with the thread counts pinned, since a stage repeats
+exactly only at the count that it ran with:
+
+| Phase | Steps, each revision beside the other | Threads |
+|---|---|---|
+| 0 | the slice's synthesis | 8 |
+| 1 | each slice to placement and its placed views; then the top's synthesis | 8 each; 6 |
+| 2 | each slice to GDS and its views, beside each top's floorplan, placement and bump file | 8 and 6 each |
+| 3 | each top's clock tree, routing and final report, beside each slice's sign-off run | 6, 7 for routing |
+| 4 | each top's sign-off run; then each revision's project checks | |
+| 5 | the pin comparison's own failure on a moved pin, then the comparison | |
+
+Measured stage times (runs strip-slice, strip-top and top-base4, which
+shared the machine): slice placement 8 min, slice to routed views 57 min;
+top clock tree 14 to 20 min, global route and repairs 19 to 31 min,
+detailed route 1 h 28 min to 1 h 38 min at 7 threads; slice sign-off 11
+min, top sign-off 33 to 40 min; hand-off views about 15 min a revision. The
+two-revision schedule has not yet run end to end; run clean-base3 took
+4 h 31 min for the base revision alone. The detailed routes of two tops
+side by side need about 20 GB each of the machine's 47 GB: with a third
+large session beside them the kernel stopped one for want of memory (run
+top-base4), and two top sign-off runs side by side also ran out of memory
+(run strip-top). `make signoff` therefore runs the tops' routes with
+nothing beside them and the tops' sign-off runs one after the other.
 
 Other targets:
 
@@ -218,24 +160,30 @@ Other targets:
     make top-final REVISION=base        top to GDS (needs the slice's views and GDS)
     make top-eco REVISION=base          ECO on the routed top (last violations): repairs, full route, final report, GDS
     make project-checks REVISION=base   scan flush, four-state, flat timing, level checks
-    make signoff REVISIONS="base strip" every level to GDS, sign-off runs and own checks
-                                        (base alone: 2 h 28 min from up-to-date stages up to the
-                                        top's clock tree, 4 h 31 min in all with one restart, in
-                                        run clean-base3; 3 h 43 min in run clean-base2)
+    make pin-compare                    pins of the two routed tops and slices; pin-compare-self-test its failure
+    make top-check                      floorplan rules of both placed tops
 
-Each flow stage runs through `scripts/stage.py`, which reruns it when the content of
-its inputs, its command or its thread count changes. Keep the thread count fixed
-(`SLICE_THREADS=8`, `TOP_THREADS=6` and `TOP_ROUTE_THREADS=12` for the top's
-routing and final stages, the defaults of `make signoff`), since a run repeats
-exactly only at the same count.
+## Tools
 
-`make signoff` (`scripts/signoff_all.sh`) runs steps that read nothing of
-each other side by side: the routed slice beside the top's placement, and
-the slice's sign-off run beside the top's clock tree, routing and final
-report; then the top's sign-off run and the project's checks. The bump file
-of each die is made again from the run's floorplan, and a committed one
-that differs fails the run.
+The machine's own: OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7
+platform, OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog,
+KLayout with its Python module (`$PYTHON_EXE`), OpenSTA (`sta`),
+ImageMagick for the run pictures, and the `signoff` command (1.6d), which
+judges the design against the locked limits in `signoff/`.
 
-Tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME` with its
-asap7 platform, OpenROAD, Yosys, Verilator, Icarus, KLayout and the `signoff`
-command.
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file (`sdg_top`, `sdg_slice` and their units, wrappers) |
+| `sim/` | behavioural model of the `fakeregfile_64x64` two-port SRAM |
+| `tb/` | self-checking top-level testbench `sdg_tb`, with L2, front-end and ring models |
+| `model/` | Python reference model and the Murphi models of the slice pipeline and the merge |
+| `tests/` | case generator; `tests/cases/` holds its generated inputs, expected results and checks' bad inputs |
+| `constraints/` | SDC of both levels, functional and scan shift |
+| `flow/` | ORFS configurations, floorplan generators, power grid, scan and hooks, floorplan and pin checks, hand-off views |
+| `signoff/` | sign-off configurations, locked limits, bump files, pending list |
+| `designs/` | design descriptions read by the sign-off command |
+| `doc/` | specification, interface, design review table, integration notes |
+| `runs/` | run table and records, with layout pictures |
+| `scripts/` | stage runner, `make signoff`, the project's own checks |
