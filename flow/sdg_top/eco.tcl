@@ -97,14 +97,17 @@ foreach inst $locked {
 # Wires of the touched nets removed, then routed again
 # ----------------------------------------------------------------------------
 
+# A cell that the repairs added, resized or moved
+proc eco_changed {before inst} {
+  set name [$inst getName]
+  return [expr {![dict exists $before $name] || [dict get $before $name] ne \
+      [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
 set touched {}
 set changed 0
 foreach inst [$::eco_block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
+  if {![eco_changed $before $inst]} continue
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -128,11 +131,7 @@ foreach inst [$::eco_block getInsts] {
 }
 set neighbours 0
 foreach inst [$::eco_block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
+  if {![eco_changed $before $inst]} continue
   set box [$inst getBBox]
   set height [expr {[$box yMax] - [$box yMin]}]
   foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
