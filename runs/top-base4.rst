@@ -189,8 +189,9 @@ Project checks
   to 7); SLVT share 12.1%;
 - scan flush: the slice's chains PASS; the top's build broke off in
   Verilator (``Vsdg_slice___024root.h:5: error: unterminated #ifndef``)
-  beside the flat timing and hand-off sessions, and ran again alone (see
-  below);
+  beside the flat timing and hand-off sessions; ``make scan-flush-top
+  REVISION=base`` run again beside the sign-off run: PASS, 17 chains,
+  ``chain lengths add up to 53794, netlist has 53794 scan flops``;
 - flat timing: FAIL::
 
     mode   corner  setup ps   hold ps setup viol hold viol unannotated    cells

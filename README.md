@@ -29,7 +29,7 @@ runs follow each other); no run has yet been made on it.
 |---|---|---|
 | `sdg_slice` | **SIGNOFF PASS**, 27 checks (run clean-base3) | **SIGNOFF PASS**, 28 checks (run strip-slice); utilization 48.2% against 48% (level checks) |
 | `sdg_top` | SIGNOFF FAIL, 26 checks passed; the failed item was a pending row under which nothing failed any more (electrical), since narrowed to the strip; open: setup -19.5 ps, hold -22.5 ps, clock slew 70.3 ps on 5 pins, one lockup latch's clock spread (run top-base4) | SIGNOFF FAIL, 25 checks passed; failed: IR drop (16.3% VSS on one rail) and record; open: setup -21.7 ps, hold -15.5 ps, 3 slew pins, clock slew and spread (run strip-top) |
-| Project checks | four-state and level checks pass; flat timing fails (setup -52.8 ps, hold -22.5 ps); the top's scan flush passed in run clean-base3 and is run again on this layout (run top-base4) | scan flush and four-state pass; flat timing and level checks fail (run strip-top) |
+| Project checks | scan flush (on a second attempt), four-state and level checks pass; flat timing fails (setup -52.8 ps, hold -22.5 ps) (run top-base4) | scan flush and four-state pass; flat timing and level checks fail (run strip-top) |
 | Pin comparison (both revisions) | **pass** on the two routed tops and slices: 880 west, east and south pins equal, 114 north pins at the same x, layer and order 9.38 um lower, 708 slice pins equal (runs top-base4 and strip-top) | |
 
 What is missing for sign-off, in order (each a row of `signoff/pending`):
@@ -101,7 +101,7 @@ specification (Floorplan, Outline at RTL freeze).
 | Top die area | at most 166,012 um² | 166,011 um² | 160,059 um² |
 | SLVT share | at most 25% | top 12.1%, slice 12.9% (top-base4, clean-base3) | top 13.4% (strip-top) |
 | Slices' clock against the top's registers | within 46.9 ps | -19.0 to -14.5 ps slow, -7.3 to -5.5 ps fast (top-base4) | -18.4 to +2.4 ps (strip-top) |
-| Scan flush | every chain | slice 4 chains pass (top-base4 checks); top 17 chains, 53,794 flops, pass (clean-base3) | slice and top pass (strip-top) |
+| Scan flush | every chain | slice 4 chains, top 17 chains with 53,794 flops, pass (top-base4) | slice and top pass (strip-top) |
 | Four-state after reset | no unknown control output | pass (top-base4) | pass (strip-top) |
 | Flat timing, both modes | 0 ps | setup -52.8 ps, hold -22.5 ps (top-base4) | setup -101.1 ps, hold -15.5 ps (strip-top) |
 
