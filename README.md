@@ -65,8 +65,9 @@ What is missing for sign-off, in order (each a row of `signoff/pending`):
 
 Locked limits: `sdg_top.limits.toml` now gives the top twice its
 synthesized logic (80,000 cells) and each level a goal on its die area;
-both levels meet their goals (slice 14,101 and 13,411 um², die 166,011
-and 160,059 um²).
+both levels meet their goals (slice 14,100 um² base by its outline, whose
+sign-off run came before the goal, and 13,411 um² strip; die 166,011 and
+160,059 um², the sign-off runs' goal items).
 
 The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
 `29698e1`); both revisions use one netlist of each level. The outline of
