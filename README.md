@@ -116,8 +116,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the slice flow through placement with its placed-report gate and
 floorplan check, the checks' own failure on bad inputs, the placed slice's
 views, and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. It took 17 min 29 s in a clean clone with an empty
-HOME (commit `c80600d`) while other runs shared the machine.
+synthesized netlist. It took 16 min 29 s in a clean clone with an empty
+HOME (commit `da49c46`, 10 passed) while a sign-off run shared the machine.
 
 Every result, from a clean checkout:
 
