@@ -544,10 +544,8 @@ in the following table.
        hold +9.3 ps (FF), IR drop 0.49%
    * - ``sdg_top``
      - base
-     - not signed off (SIGNOFF FAIL)
-     - run top-base4, 26 checks passed; the failed item was a pending row
-       under which nothing failed any more (electrical), since narrowed to
-       the strip revision. Open: setup -19.5 ps at SS on 9 endpoints (the
+     - not signed off (SIGNOFF OPEN)
+     - run top-base4, 28 checks passed. Open: setup -19.5 ps at SS on 9 endpoints (the
        merge queues into the gather), hold -22.5 ps at SS on the chain
        input ``scan_in[13]``, 5 register clock pins at up to 70.3 ps
        against 60 ps at TT, one lockup latch 57.3 ps off the port

@@ -146,7 +146,13 @@ of memory::
   power           599.4 mW
 
 The run recorded its figures in ``runs/signoff.csv``. The electrical row
-was then narrowed to the strip revision.
+was then narrowed to the strip revision, and a second run
+(``signoff run signoff/sdg_top.toml -D revision=base``, alone) ended::
+
+  SIGNOFF OPEN sdg_top-base (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+with the same slack and clocks items, ``record`` passing against the
+recorded figures and ``lock`` passing.
 
 Against run clean-base3:
 

@@ -28,7 +28,7 @@ runs follow each other); no run has yet been made on it.
 | Level | Base | Strip |
 |---|---|---|
 | `sdg_slice` | **SIGNOFF PASS**, 27 checks (run clean-base3) | **SIGNOFF PASS**, 28 checks (run strip-slice); utilization 48.2% against 48% (level checks) |
-| `sdg_top` | SIGNOFF FAIL, 26 checks passed; the failed item was a pending row under which nothing failed any more (electrical), since narrowed to the strip; open: setup -19.5 ps, hold -22.5 ps, clock slew 70.3 ps on 5 pins, one lockup latch's clock spread (run top-base4) | SIGNOFF FAIL, 25 checks passed; failed: IR drop (16.3% VSS on one rail) and record; open: setup -21.7 ps, hold -15.5 ps, 3 slew pins, clock slew and spread (run strip-top) |
+| `sdg_top` | SIGNOFF OPEN, 28 checks passed; open: setup -19.5 ps, hold -22.5 ps, clock slew 70.3 ps on 5 pins, one lockup latch's clock spread (run top-base4) | SIGNOFF FAIL, 25 checks passed; failed: IR drop (16.3% VSS on one rail) and record; open: setup -21.7 ps, hold -15.5 ps, 3 slew pins, clock slew and spread (run strip-top) |
 | Project checks | scan flush (on a second attempt), four-state and level checks pass; flat timing fails (setup -52.8 ps, hold -22.5 ps) (run top-base4) | scan flush and four-state pass; flat timing and level checks fail (run strip-top) |
 | Pin comparison (both revisions) | **pass** on the two routed tops and slices: 880 west, east and south pins equal, 114 north pins at the same x, layer and order 9.38 um lower, 708 slice pins equal (runs top-base4 and strip-top) | |
 
@@ -90,7 +90,7 @@ specification (Floorplan, Outline at RTL freeze).
 | Slice utilization | 48% after the strip | 45.5% (clean-base3) | **48.2%** (strip-slice) |
 | Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 30,983 routed (clean-base3) | same netlist |
 | Slice die area | at most 14,101 um² | 14,100 um² (150.066 x 93.960 um) | 13,411 um² (strip-slice) |
-| Top sign-off checks | SIGNOFF PASS | FAIL: 26 passed, slack and clocks open, electrical failed on a stale pending row (top-base4) | FAIL: 25 passed, IR drop and record failed, slack, clocks and electrical open (strip-top) |
+| Top sign-off checks | SIGNOFF PASS | OPEN: 28 passed, slack and clocks open (top-base4; the first run failed only on a stale pending row) | FAIL: 25 passed, IR drop and record failed, slack, clocks and electrical open (strip-top) |
 | Top setup / hold, sign-off extraction | 0 ps | -19.5 ps (SS) / -22.5 ps (SS) (top-base4; clean-base3: -40.6 / -16.1 ps) | -21.7 ps (SS) / -15.5 ps (FF) (strip-top) |
 | Top slew | 320 ps | 0 pins over (top-base4; 9 and 13 in clean-base3) | 3 pins, 377.9 ps (strip-top) |
 | Top register clock slew, TT | 60 ps | 70.3 ps on 5 pins (top-base4; 96.7 ps on 99 in clean-base3) | 61.4 ps on 3 pins (strip-top) |
