@@ -18,13 +18,14 @@ The ECO's global route of run top-trunk-eco2 allowed congestion without
 counting it, and its full detailed route cleared it. The DRC of runs top-route-hb,
 top-port-hold and top-trunk-eco2 is the sign-off check's, on the 328 windows it sampled of the
 die's 1,638; their cell area is the top's own cells. A cell area marked
-"flow" is the flow's final report's, taps included. The top's rows before
+"flow" is the flow's final report's, taps included. The WNS of run
+slice-hold-hb1 is the flow's final report's. The top's rows before
 routing read the flow's own reports.
 Each run has a record of the same name in this folder.
 
-==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
+=================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
 Run                 Level      Revision  Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow                DRC         Cell area (um2)
-==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
+=================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
 slice-place-base    sdg_slice  base      placement   +0.2      0         +15.1      901 tiles (2.28%)       not run     4,062
 slice-place-strip   sdg_slice  strip     placement   -16.8     -16.8     +14.2      892 tiles (2.38%)       not run     4,062
 top-place-base      sdg_top    base      placement   -13.6     -21.9     +9.7       0 (early global route)  not run     7,390
@@ -61,4 +62,6 @@ cts-size10          sdg_top    base      clock tree  -9.8      not read  +2.7   
 strip-slice         sdg_slice  strip     GDS         +17.2     0         +8.2       0                       clean       4,589
 strip-top           sdg_top    strip     GDS         -21.7     -118      -15.5      0 (before repair)       clean       8,462
 top-base4           sdg_top    base      GDS         -19.5     -77       -22.5      0 (before repair)       clean       8,270
-==================  =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
+slice-hold-hb1      sdg_slice  strip     GDS         +13.6     0         not read   not read                clean       4,518
+strip-halo-fp       sdg_top    both      floorplan   not run   not run   not run    not run                 not run     not read
+=================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

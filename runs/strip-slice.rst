@@ -87,7 +87,7 @@ HB1xp67 alone                          3,631 HB1xp67         211.8 um2   47.45% 
 The utilization above is at the tree, before the global route's repair,
 which added 306 more hold buffers in this run.
 
-The third trial (HB1xp67 alone) went on to GDS at 4 threads (clone of
+The third trial (HB1xp67 alone, run slice-hold-hb1) went on to GDS at 4 threads (clone of
 commit ``c80600d`` with ``HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_*`` in the
 slice's ``route.mk``; detailed route clean). The floorplan check on its
 routed database::

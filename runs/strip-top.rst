@@ -57,7 +57,12 @@ DRC, LVS, routing, parasitics, equivalence, gate simulation, crossings and
 levels (the strip slice's PASS) passed. ``record`` failed because
 ``runs/signoff.csv`` has no row for ``sdg_top-strip`` yet; a second run
 with ``--record`` stopped at once (``SIGNOFF ERROR: another run is using
-.../sdg_top-strip``), since it was started while the first still ran.
+.../sdg_top-strip``), since it was started while the first still ran. A third, ``signoff run signoff/sdg_top.toml
+-D revision=strip --record --out build/signoff_record_strip``, ran beside
+the base top's sign-off run (run top-base4) and was stopped by the kernel
+for want of memory (``Out of memory: Killed process ... (python3)``, 14.3
+GB) after its ``power`` check, with no verdict. The strip top's figures
+are therefore not recorded.
 
 Against run clean-base3 (base revision, the flow before these fixes):
 the AXI read data into the capture register no longer misses (it led
@@ -86,7 +91,7 @@ The rail at 156.6 um lies 0.01 um below the halo's edge (156.61 um),
 close enough for the halo to take its vias.
 
 Fix (commit after this run): rows stop 1.6 um from the slices. On
-floorplans made in a clone with it, the highest row under the strip's
+floorplans made in a clone with it (run strip-halo-fp), the highest row under the strip's
 north slices ends at 156.33 um (a VDD rail with 75 vias), and the base
 die's rows are unchanged (161.19 and 100.44 um as before). The strip top
 is not yet routed with it.

@@ -1,7 +1,6 @@
-=====================================================================
-Run top-base4: the base top from its clock tree on the fixes of run
-clean-base3's misses
-=====================================================================
+==========================================================================================
+Run top-base4: the base top from its clock tree on the fixes of run clean-base3's misses
+==========================================================================================
 
 The base top from its clock tree to GDS, sign-off and the project's
 checks, on the placement and slices of run clean-base3 (the slice's

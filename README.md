@@ -15,8 +15,10 @@ cedes 9.38 um to the binning unit).
 
 ## Status
 
-**The block is not signed off, and release 1.0 is not declared.** The
-figures below come from the runs that each row names: top-base4 and
+**The block is not signed off, and release 1.0 is not declared.** This
+status is that of main at commit `45f4c30` and the documentation commits
+after it, which made no run. The figures below come from the runs that
+each row names: top-base4 and
 strip-top (the tops, flow of commit `6526b5f`), strip-slice (the strip
 slice, the slice's flow unchanged since commit `8930366`) and clean-base3
 (the base slice, flow of commit `75bc875`). `runs/` holds each
