@@ -64,19 +64,23 @@ REVISIONS           ?= base strip
 signoff:
 	bash scripts/signoff_all.sh $(REVISIONS)
 
-# The release bars on the build of make signoff, each level and revision side
-# by side, after make handoff (each run empties its level's sign-off folder,
-# from which the hand-off views take their parasitics). A verdict other than
-# SIGNOFF PASS fails the target.
+# The release bars on the build of make signoff, one run at a time (two top
+# sign-off runs side by side took more than the machine's memory), each with
+# its own folder under build/release so that the sign-off folders, from which
+# the hand-off views take their parasitics, stay as make signoff left them.
+# Each run records its figures in runs/signoff.csv, which is then committed.
+# RELEASE_LEVELS runs some levels only (the slices can go once they are
+# signed off). A verdict other than SIGNOFF PASS fails the target.
+RELEASE_LEVELS      ?= sdg_slice sdg_top
+RELEASE_CORES       ?= 8
+
 release-verdicts:
 	mkdir -p build/release
 	status=0; \
-	for revision in $(REVISIONS); do for level in sdg_slice sdg_top; do \
-	  signoff run signoff/$$level.toml -D revision=$$revision --release \
-	    > build/release/release_$${level}_$$revision.log 2>&1 & \
-	done; done; wait; \
-	for revision in $(REVISIONS); do for level in sdg_slice sdg_top; do \
+	for level in $(RELEASE_LEVELS); do for revision in $(REVISIONS); do \
 	  log=build/release/release_$${level}_$$revision.log; \
+	  signoff run signoff/$$level.toml -D revision=$$revision --release --record \
+	    -j $(RELEASE_CORES) --out build/release/verdict/$$level-$$revision > $$log 2>&1; \
 	  verdict=$$(grep -h '^SIGNOFF ' $$log | tail -n 1); \
 	  echo "$$level $$revision: $${verdict:-no verdict (log $$log)}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \

@@ -302,6 +302,14 @@ def main():
                f"partly annotated drivers with loads, {results.get('unannotated_without_load', '?')} without")
         report(setup >= 0, f"{name} setup", f"worst slack {setup:.1f} ps, {results['setup_violations']} endpoints")
         report(hold >= 0, f"{name} hold", f"worst slack {hold:.1f} ps, {results['hold_violations']} endpoints")
+        if "slew_violations" not in results or "slew_worst" not in results:
+            report(False, f"{name} slew", f"no slew result (log {results['log']})")
+        else:
+            slews = int(results["slew_violations"])
+            detail = f"{slews} pins over their Liberty limit, {results.get('slew_inside_slices', '?')} inside the slices"
+            if slews:
+                detail += f", worst {results['slew_worst']} ps"
+            report(slews == 0, f"{name} slew", detail)
     finish()
 
 

@@ -190,6 +190,39 @@ result hold_slack_ps [format %.1f [sta::worst_slack -min]]
 result setup_violations [sta::endpoint_violation_count max]
 result hold_violations [sta::endpoint_violation_count min]
 
+# ----------------------------------------------------------------------------
+# Slew against each pin's Liberty limit
+# ----------------------------------------------------------------------------
+# The slice's timing view gives its input pins no transition limit, so the
+# top's sign-off reads no limit there; flat, the slices' first cells behind
+# those pins are checked against their own. Every violator line is parsed,
+# and the count must equal the tool's own count.
+set slew_report "[file rootname $::env(FLAT_REPORT)]_slew.rpt"
+report_check_types -max_slew -violators -no_line_splits -digits 1 > $slew_report
+set counted [sta::max_slew_violation_count]
+set parsed 0
+set inside 0
+set worst_slew 0.0
+set worst_pin none
+set stream [open $slew_report]
+while {[gets $stream line] >= 0} {
+  if {![string match "*VIOLATED*" $line]} continue
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
+    close $stream
+    stop "unparsed slew line: $line"
+  }
+  incr parsed
+  if {[string match "u_slice*/*" $pin]} { incr inside }
+  if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin $pin }
+}
+close $stream
+if {$parsed != $counted} {
+  stop "slew report lists $parsed violators, the tool counts $counted"
+}
+result slew_violations $counted
+result slew_inside_slices $inside
+result slew_worst "$worst_pin [format %.1f $worst_slew]"
+
 set report $::env(FLAT_REPORT)
 report_parasitic_annotation -report_unannotated > $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
