@@ -68,9 +68,11 @@ signoff:
 # sign-off runs side by side took more than the machine's memory), each with
 # its own folder under build/release so that the sign-off folders, from which
 # the hand-off views take their parasitics, stay as make signoff left them.
-# Each run records its figures in runs/signoff.csv, which is then committed.
-# RELEASE_LEVELS runs some levels only (the slices can go once they are
-# signed off). A verdict other than SIGNOFF PASS fails the target.
+# The release bars compare the figures with runs/signoff.csv and cannot
+# write it: a level whose figures moved is recorded first, in a run of its
+# own with --record, and the file committed. RELEASE_LEVELS runs some levels
+# only (the slices can go once they are signed off). A verdict other than
+# SIGNOFF PASS fails the target.
 RELEASE_LEVELS      ?= sdg_slice sdg_top
 RELEASE_CORES       ?= 8
 
@@ -79,7 +81,7 @@ release-verdicts:
 	status=0; \
 	for level in $(RELEASE_LEVELS); do for revision in $(REVISIONS); do \
 	  log=build/release/release_$${level}_$$revision.log; \
-	  signoff run signoff/$$level.toml -D revision=$$revision --release --record \
+	  signoff run signoff/$$level.toml -D revision=$$revision --release \
 	    -j $(RELEASE_CORES) --out build/release/verdict/$$level-$$revision > $$log 2>&1; \
 	  verdict=$$(grep -h '^SIGNOFF ' $$log | tail -n 1); \
 	  echo "$$level $$revision: $${verdict:-no verdict (log $$log)}"; \
