@@ -91,8 +91,10 @@ sign-off report or extraction of either level, is missing, and the message
 names the missing file. It also stops when a routed database, a GDS or one of
 the slice's views differs from the file that the revision's sign-off run read
 (``scripts/handoff_manifest.py``). Each step runs again only when the content
-of its inputs changes. For the base revision the first build took about
-8 min at 3 threads, and a second ``make handoff`` took 11 s.
+of its inputs changes. In run release-1.0, ``make handoff REVISIONS="base
+strip"`` built both revisions' views in 22 min at 3 threads, beside the
+strip top's release bars; a second ``make handoff`` took 11 s on the base
+revision before.
 
 Constraints
 -----------
@@ -133,23 +135,23 @@ those of the project's run table. The sha256 is that of the routed database
      - Routed database, sha256
    * - base
      - ``sdg_slice``
-     - run clean-base3 (the same layout as run slice-slew30)
+     - run release-1.0 (the same file as runs clean-base3 and slice-slew30)
      - ``fb9eff8a1ade43ed912d96814640de618f87cbe86ab911db22d9db00fc2a6229``
    * - base
      - ``sdg_top``
-     - run top-base4
-     - ``959da7e29464498cd9b651d74c2210ab1db8b2c6ade0163533af4fac2f9fe60b``
+     - run release-1.0 (the sign-off figures of run top-base4)
+     - ``a1c538ab37d256fc4e2da901a4ac4998231b0cd39bbda15b0f89244bc1dbb998``
    * - strip
      - ``sdg_slice``
-     - run strip-slice
-     - ``6f935328587345e73fdbf724e9c16bd1fb08a49f02a902bfd9034a473fd6b400``
+     - run release-1.0 (the sign-off figures of run strip-slice)
+     - ``7e787b75ce9aa48717b0c32218eb10dfdd24e3d9e24538b79d9dfcc3d5db19d8``
    * - strip
      - ``sdg_top``
-     - run strip-top
-     - ``80cb3f14ecc0c3b3388f33542e60709807680caa3f39e415cbc6e4d0b591b12e``
+     - run release-1.0
+     - ``d05dd067c254b9d37b330273ae31c2dbbb508b214096ff0cd8f66daf0d455b4f``
 
 The SPEF views, and the extraction that the top's models and the SDC views
-read, come from the sign-off runs of those runs (``build/signoff/sdg_slice-base``,
+read, come from the sign-off runs of run release-1.0 (``build/signoff/sdg_slice-base``,
 ``build/signoff/sdg_top-base``, ``build/signoff/sdg_slice-strip`` and
 ``build/signoff/sdg_top-strip``), whose reports hold the same database
 sha256. ``make handoff REVISIONS="base strip"`` built both revisions' views
@@ -171,37 +173,68 @@ The following figures in the views are estimates.
   tree path arc. Its value is the mean clock arrival at the level's own
   registers at that corner, one figure without slew or load dependence. The
   top's clock tree was balanced against the slice's figure, and in run
-  top-base4 the slices' registers arrive 14.5 to 19.0 ps before the top's
-  registers' mean at the slow corner and 5.5 to 7.3 ps before it at the fast
-  corner (level checks; run clean-base3: 22.2 to 24.0 ps after
-  it at the fast corner for slices 0 to 3). The values in the
-  base revision's models, from the layout of run clean-base3, are given in
-  the following table.
+  release-1.0 the slices' registers arrive at most 19.0 ps before the top's
+  registers' mean at the slow corner and 7.3 ps before it at the fast corner
+  on the base top, and at most 25.2 and 27.0 ps after it on the strip top
+  (level checks; run clean-base3: 22.2 to 24.0 ps after it at the fast
+  corner for slices 0 to 3). The values in the models of run release-1.0
+  are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 22 22 24
+   :widths: 10 16 16 18 18 22
 
-   * - Model
+   * - Revision
+     - Model
      - Clock pin
      - Slow (ps)
      - Typical (ps)
      - Fast (ps)
-   * - ``sdg_slice``
+   * - base
+     - ``sdg_slice``
      - ``clk_core``
      - 256.79
      - 196.04
      - 162.47
-   * - ``sdg_top``
+   * - base
+     - ``sdg_top``
      - ``clk_core``
-     - 505.84
-     - 402.22
-     - 348.07
-   * - ``sdg_top``
+     - 513.48
+     - 404.30
+     - 346.88
+   * - base
+     - ``sdg_top``
      - ``clk_ring``
-     - 172.30
-     - 145.91
-     - 132.74
+     - 169.35
+     - 143.48
+     - 130.65
+   * - strip
+     - ``sdg_slice``
+     - ``clk_core``
+     - 263.24
+     - 199.54
+     - 164.42
+   * - strip
+     - ``sdg_top``
+     - ``clk_core``
+     - 495.83
+     - 387.64
+     - 330.50
+   * - strip
+     - ``sdg_top``
+     - ``clk_ring``
+     - 156.02
+     - 131.01
+     - 118.23
+
+* The models' setup and hold constraints at the data inputs are scalars,
+  read at zero transition at the pin, and the release 1.0 models set no
+  transition limit on those inputs. A driver with a slow transition makes
+  the cells behind the pin slower than the model says: on the routed strip
+  top the parser's ``grp_data[303]`` reached slice 7 at a 379 ps transition,
+  where the top's sign-off read -21.7 ps and flat timing -101.1 ps (run
+  strip-top). Drive the models' inputs at transitions well under the cells'
+  320 ps limit, or time the block flat.
 
 The slice's models read the flow's extraction of the routed slice
 (``6_final.spef``), which is a different file from the sign-off's extraction
@@ -526,8 +559,9 @@ eight slices (run clean-base3). The 64 SRAMs draw 128 mW at full load.
 Sign-off status
 ===============
 
-The block is not signed off. The verdict of each level and revision is given
-in the following table.
+The block is not signed off. Release 1.0 is the build of commit ``7b7dc6a``
+made by run release-1.0, and its views are those listed above. The verdict
+of each level and revision is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -536,44 +570,43 @@ in the following table.
    * - Level
      - Revision
      - Verdict
-     - Run and open items
+     - Run release-1.0 and open items
    * - ``sdg_slice``
      - base
-     - SIGNOFF PASS
-     - run clean-base3, 27 checks passed, none pending: setup +14.1 ps (SS),
-       hold +9.3 ps (FF), IR drop 0.49%
+     - SIGNOFF PASS; release bars PASS
+     - 29 checks passed, none pending: setup +14.1 ps (SS), hold +9.3 ps
+       (FF), IR drop 0.49%
    * - ``sdg_top``
      - base
-     - not signed off (SIGNOFF OPEN)
-     - run top-base4, 28 checks passed. Open: setup -19.5 ps at SS on 9 endpoints (the
+     - not signed off (SIGNOFF OPEN); release bars FAIL (slack, clocks)
+     - 28 checks passed. Open: setup -19.5 ps at SS on 9 endpoints (the
        merge queues into the gather), hold -22.5 ps at SS on the chain
        input ``scan_in[13]``, 5 register clock pins at up to 70.3 ps
        against 60 ps at TT, one lockup latch 57.3 ps off the port
        registers' mean against 46.9 ps. IR drop 2.31%.
    * - ``sdg_slice``
      - strip
-     - SIGNOFF PASS
-     - run strip-slice, 28 checks passed: setup +17.2 ps (SS), hold +8.2 ps
-       (FF), IR drop 0.43%. Its utilization, 48.2%, is over the 48% limit
-       (level checks).
+     - SIGNOFF PASS; release bars PASS
+     - 29 checks passed: setup +17.2 ps (SS), hold +8.2 ps (FF), IR drop
+       0.43%. Its utilization, 48.2%, is over the 48% limit (level checks).
    * - ``sdg_top``
      - strip
-     - not signed off (SIGNOFF FAIL)
-     - run strip-top, 25 checks passed. Failed: the VSS drop, 16.26% on one
-       rail under slice 4 that lost its vias to the slices' grid halo, and
-       ``record`` (the figures are not yet recorded). Open: setup -21.7 ps
-       at SS on 20 endpoints (the parser into slice 7), hold -15.5 ps at FF
-       on 10, 3 slew pins at 377.9 ps, 3 register clock pins at 61.4 ps, one
-       lockup latch 104.7 ps off the port registers' mean.
+     - not signed off (SIGNOFF FAIL); release bars FAIL (slack, clocks, record)
+     - 25 checks passed. ``ir`` and ``electrical`` failed only on pending
+       rows with nothing under them: the IR drop (2.37%) and the slew now
+       pass. Open: setup -34.4 ps at SS on 48 endpoints (the merge queues
+       into the gather), hold -2.7 ps at FF on 4, 6 register clock pins at
+       up to 130.4 ps, one lockup latch 88.4 ps off the port registers'
+       mean, and ``record`` (the figures are not yet recorded).
 
-The project's own checks: the scan flush and the four-state simulation pass on
-both revisions (the base top's scan flush on a second attempt, after its
-Verilator build broke off beside other runs); the level checks pass on the
+The project's own checks on run release-1.0: the scan flush and the
+four-state simulation pass on both revisions; the level checks pass on the
 base revision and fail on the strip slice's utilization; flat timing fails
-on both: base -52.8 ps of setup at the slow corner and -22.5 ps of hold (run
-top-base4), strip -101.1 ps and -15.5 ps (run strip-top), its worst setup on
-the parser's data into slice 7's inputs. The pin comparison of the two
-routed tops and slices passes: 880 west, east and south pins equal in
-position and layer, 114 north pins with the same x, layer and order 9.38 um
-lower, 708 slice pins equal from the spine edge. The views of both revisions
-are therefore made from the best routed databases, which are not signed off.
+on both, base -52.8 ps of setup at the slow corner and -22.5 ps of hold,
+strip -58.9 ps and -2.7 ps, the worst setup on the parser's data into the
+slices' inputs, which the top drives at transitions over the slice's first
+cells' limits (Port budgets). The pin comparison of the two routed tops and
+slices passes: 880 west, east and south pins equal in position and layer,
+114 north pins with the same x, layer and order 9.38 um lower, 708 slice
+pins equal from the spine edge. The views of both revisions are therefore
+made from routed databases that are not signed off.

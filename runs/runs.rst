@@ -12,8 +12,9 @@ A DRC figure followed by (n) counts the detailed router's violations after
 its pass n, and "left" those at a stopped route. Runs top-trunk, top-trunk-eco and top-slew30-eco have no sign-off run: their WNS,
 TNS and hold are the flow's final report, as are those of the top in run
 clean-base; its slice row is the sign-off run's. The rows of runs clean-base2,
-slice-slew30, top-slew30, clean-base3, strip-slice, strip-top and top-base4 are the
-sign-off runs'.
+slice-slew30, top-slew30, clean-base3, strip-slice, strip-top, top-base4 and
+release-1.0 are the sign-off runs'; the cell areas of run release-1.0 are
+the sign-off command's ``cell_area_um2``.
 The ECO's global route of run top-trunk-eco2 allowed congestion without
 counting it, and its full detailed route cleared it. The DRC of runs top-route-hb,
 top-port-hold and top-trunk-eco2 is the sign-off check's, on the 328 windows it sampled of the
@@ -64,4 +65,8 @@ strip-top           sdg_top    strip     GDS         -21.7     -118      -15.5  
 top-base4           sdg_top    base      GDS         -19.5     -77       -22.5      0 (before repair)       clean       8,270
 slice-hold-hb1      sdg_slice  strip     GDS         +13.6     0         not read   not read                clean       4,518
 strip-halo-fp       sdg_top    both      floorplan   not run   not run   not run    not run                 not run     not read
+release-1.0 (slice) sdg_slice  base      GDS         +14.1     0         +9.3       0                       clean       4,455
+release-1.0 (slice) sdg_slice  strip     GDS         +17.2     0         +8.2       0                       clean       4,500
+release-1.0 (top)   sdg_top    base      GDS         -19.5     -77       -22.5      0 (before repair)       clean       8,270
+release-1.0 (top)   sdg_top    strip     GDS         -34.4     -488      -2.7       0 (before repair)       clean       8,253
 =================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
