@@ -1424,6 +1424,31 @@ added to the hold uncertainty at the slices' clock pins. That covers the
 median gap but not the largest, so an input repaired to that margin can still
 miss by 4.7 ps flat. A margin of 15 ps would cover every input of this layout.
 
+The view's setup and hold constraints are scalars, each read at one
+transition at the input pin, while the delay of the slice's first cells
+behind a pin grows with that transition. Up to run strip-top the views were
+written at zero transition and set no transition limit on their inputs, so
+the top's repair did not buffer its wires to the slices, and the top's
+sign-off, which reads transition limits from Liberty, judged none there.
+Read flat, 403 pins of the slices' first cells were over their 320 ps limit
+at the slow corner on the base top (run top-base4), at up to 644 ps, and 385
+on the strip top (run strip-top), at up to 595 ps. On the top's worst path,
+the parser's ``grp_data[303]`` into slice 7, the top's sign-off read -21.7 ps
+with a transition of 379 ps at the pin, and flat timing read -101.1 ps on the
+same path; the view's setup constraint at that pin is -131.5 ps at zero
+transition and -93.4 ps at 150 ps. Flat timing now checks every pin's
+transition against its Liberty limit, the slices' cells included, and fails
+on both layouts.
+
+Each view therefore gives every data input a transition limit of 150 ps, and
+reads its setup constraints at that transition and its hold constraints at
+zero transition, where the delay behind the pin is shortest. For any
+transition up to the limit, the setup constraint is then no smaller and the
+hold constraint no larger than the netlist's. On the strip slice's slow view
+this adds 23 to 40 ps (median 39 ps) to the 529 inputs' setup constraints
+and leaves their hold constraints as they were. The top's repair keeps its
+wires to the slices within the limit, and the top's sign-off judges it.
+
 Power grid
 ==========
 

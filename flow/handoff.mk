@@ -28,6 +28,7 @@ HANDOFF_ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM
                        REVISION=$(REVISION)
 HANDOFF_SLICE_RUN    = $(HANDOFF_ORFS) DESIGN_CONFIG=flow/sdg_slice/config.mk WORK_HOME=$(HANDOFF_WORK)/sdg_slice
 HANDOFF_TOP_RUN      = $(HANDOFF_ORFS) DESIGN_CONFIG=flow/sdg_top/config.mk WORK_HOME=$(HANDOFF_WORK)/sdg_top \
+                       VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) \
                        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS_ROUTED)/sdg_slice_typical.lib'
 
 .PHONY: handoff handoff-revision handoff-slice handoff-top handoff-self-test

@@ -105,7 +105,10 @@ slice-final: slice-route
 # synthesis and placement, where the top's clock is ideal too. views comes
 # from the routed slice, with its insertion delay in every arc, for the top's
 # clock tree, routing and sign-off.
-SLICE_VIEW_RUN       = $(SLICE_ORFS_REVISION) RUN_SCRIPT=flow/common/write_views.tcl
+# Each data input of a view carries this transition limit (ps); its setup
+# constraints are read at it and its hold constraints at zero transition
+VIEW_INPUT_SLEW     ?= 150
+SLICE_VIEW_RUN       = $(SLICE_ORFS_REVISION) RUN_SCRIPT=flow/common/write_views.tcl VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW)
 
 define slice_views
 	mkdir -p $(SLICE_WORK)/$(2)
