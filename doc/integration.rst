@@ -234,7 +234,10 @@ The following figures in the views are estimates.
   top the parser's ``grp_data[303]`` reached slice 7 at a 379 ps transition,
   where the top's sign-off read -21.7 ps and flat timing -101.1 ps (run
   strip-top). Drive the models' inputs at transitions well under the cells'
-  320 ps limit, or time the block flat.
+  320 ps limit, or time the block flat. Since release 1.0 the flow writes
+  each model with a 150 ps limit on every data input, its setup constraints
+  read at that transition and its hold constraints at zero transition
+  (specification, Clocking); no release carries those models yet.
 
 The slice's models read the flow's extraction of the routed slice
 (``6_final.spef``), which is a different file from the sign-off's extraction

@@ -51,9 +51,9 @@ where it is known):
    unchecked. Flat timing now checks every pin's transition against its
    Liberty limit, the slices' cells included, and fails on both layouts of
    run release-1.0: 403 pins at SS on the base top (worst 644.1 ps) and 366
-   on the strip top (worst 698.5 ps), all behind slice inputs. The fix is
-   a transition limit on the views' inputs, with their setup constraints
-   read at it; it is not yet in the flow.
+   on the strip top (worst 698.5 ps), all behind slice inputs. Since release
+   1.0 the views limit their inputs' transition (below); no top has been
+   built on them yet.
 4. Register clock slew at TT against 60 ps: base 5 pins at up to 70.3 ps,
    strip 6 pins at up to 130.4 ps, registers at the end of long leaf wires;
    the port registers' spread against 46.9 ps on one lockup latch, base
@@ -68,6 +68,11 @@ where it is known):
 7. The ECO stage's incremental route (`ECO_FULL_ROUTE = 0`) is not yet
    tried.
 
+
+Since release 1.0, `main` adds a change that no run has used yet: each
+slice view now gives its data inputs a 150 ps transition limit, with setup
+constraints read at that transition and hold constraints at zero transition
+(specification, Clocking). It is the fix for the flat setup gap above.
 
 The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
 `29698e1`); both revisions use one netlist of each level, synthesized once in
