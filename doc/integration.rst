@@ -600,7 +600,8 @@ of each level and revision is given in the following table.
        pass. Open: setup -34.4 ps at SS on 48 endpoints (the merge queues
        into the gather), hold -2.7 ps at FF on 4, 6 register clock pins at
        up to 130.4 ps, one lockup latch 88.4 ps off the port registers'
-       mean, and ``record`` (the figures are not yet recorded).
+       mean. Its figures were not yet recorded at its sign-off run; a run with
+       ``--record`` on the same build wrote them afterwards.
 
 The project's own checks on run release-1.0: the scan flush and the
 four-state simulation pass on both revisions; the level checks pass on the

@@ -76,6 +76,20 @@ Sign-off lines of the tops::
     slew/func/TT: 130.43 ps (at most 60), u_merge.g_queue[7].u_queue.head_rank[9]/CLK; 6 of 10502 pins over
     record: runs/signoff.csv has no row for sdg_top-strip: run once with --record, and commit it
 
+The release bars compare the figures with ``runs/signoff.csv`` and refuse
+``--record`` (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), so the strip top, which had no row,
+failed ``record`` there. A further run, ``signoff run signoff/sdg_top.toml -D
+revision=strip --record --out build/release/record/sdg_top-strip``, from
+21:47 to 22:24 UTC on the same build, wrote its 20 figures::
+
+  SIGNOFF FAIL sdg_top-strip (not signed off): 27 passed; failed: record; open: slack, clocks
+    record: nothing fails under the pending row sdg_top-strip:record: remove the row
+    note: 20 figures were written to runs/signoff.csv, not compared
+
+The row is removed and the figures are committed; with them the strip top
+stands at 27 passed, open: slack, clocks.
+
 Against the earlier runs
 ------------------------
 

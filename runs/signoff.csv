@@ -57,3 +57,23 @@ sdg_top-base,setup_slack_ns,-0.019534
 sdg_top-base,synth_cells,40508
 sdg_top-base,timed_endpoints,51094
 sdg_top-base,wire_length_um,1.06931e+06
+sdg_top-strip,bench_latency_cycles,12
+sdg_top-strip,bench_one_slice_port_cycles_per_draw,33.38
+sdg_top-strip,bench_one_slice_replay_cycles,32.38
+sdg_top-strip,bench_port_cycles_per_draw,33.09
+sdg_top-strip,bench_power_window_end_ns,2421.9
+sdg_top-strip,bench_power_window_start_ns,354.6
+sdg_top-strip,bench_replay_cycles,32
+sdg_top-strip,cell_area_um2,8253.11
+sdg_top-strip,core_area_um2,159065
+sdg_top-strip,die_area_um2,160059
+sdg_top-strip,excepted_endpoints,440
+sdg_top-strip,exceptions,12
+sdg_top-strip,hold_slack_ns,-0.002742
+sdg_top-strip,max_delays_ns,0.938
+sdg_top-strip,period_ns,0.938
+sdg_top-strip,power_mw,600.525
+sdg_top-strip,setup_slack_ns,-0.034429
+sdg_top-strip,synth_cells,40508
+sdg_top-strip,timed_endpoints,51094
+sdg_top-strip,wire_length_um,1.06954e+06

@@ -27,7 +27,7 @@ row names another run; `runs/release-1.0.rst` holds the run's record and
 | Level | Base | Strip |
 |---|---|---|
 | `sdg_slice` | **SIGNOFF PASS**, 29 checks; release bars **PASS** | **SIGNOFF PASS**, 29 checks; release bars **PASS**; utilization 48.2% against 48% (level checks) |
-| `sdg_top` | SIGNOFF OPEN, 28 checks passed; open: slack, clocks; release bars FAIL (28 passed; slack, clocks) | SIGNOFF FAIL, 25 checks passed: `ir` and `electrical` failed only on pending rows with nothing under them (the IR drop and slew now pass; the rows are gone since); open: slack, clocks, record; release bars FAIL (27 passed; slack, clocks, record) |
+| `sdg_top` | SIGNOFF OPEN, 28 checks passed; open: slack, clocks; release bars FAIL (28 passed; slack, clocks) | SIGNOFF FAIL, 25 checks passed: `ir` and `electrical` failed only on pending rows with nothing under them (the IR drop and slew now pass; the rows are gone since); open: slack, clocks, record; release bars FAIL (27 passed; slack, clocks, record). Its figures were recorded afterwards by a run with `--record` on the same build (27 passed; open: slack, clocks) |
 | Project checks | scan flush, four-state and level checks pass; flat timing fails | scan flush and four-state pass; flat timing and level checks fail |
 | Pin comparison (both revisions, routed) | **pass**: 880 west, east and south pins equal in position and layer, 114 north pins with the same x, layer and order 9.38 um lower, 708 slice pins equal; its self-test fails on a pin moved by one track | |
 | Hand-off views | built: GDS, LEF, Liberty at three corners, routed netlist, SPEF at three corners, SDC of both modes, each level with its manifest | built, the same set |
@@ -62,10 +62,7 @@ where it is known):
    3,857 BUFx2 at the tree against the base slice's 3,045. A trial with
    HB1xp67 alone gave 47.7% but one fanout net 5.6 ps over the slew limit
    (run slice-hold-hb1).
-6. The strip top's figures are not in `runs/signoff.csv` (the release bars compare the figures with
-   the record and cannot write it; the run with `--record` on the release
-   build comes after them).
-7. The ECO stage's incremental route (`ECO_FULL_ROUTE = 0`) is not yet
+6. The ECO stage's incremental route (`ECO_FULL_ROUTE = 0`) is not yet
    tried.
 
 
