@@ -14,7 +14,8 @@ TNS and hold are the flow's final report, as are those of the top in run
 clean-base; its slice row is the sign-off run's. The rows of runs clean-base2,
 slice-slew30, top-slew30, clean-base3, strip-slice, strip-top, top-base4 and
 release-1.0 are the sign-off runs'; the cell areas of run release-1.0 are
-the sign-off command's ``cell_area_um2``.
+the sign-off command's ``cell_area_um2``. Run slice-input-slew built no
+layout: it read those of runs top-base4 and strip-top.
 The ECO's global route of run top-trunk-eco2 allowed congestion without
 counting it, and its full detailed route cleared it. The DRC of runs top-route-hb,
 top-port-hold and top-trunk-eco2 is the sign-off check's, on the 328 windows it sampled of the
@@ -69,4 +70,5 @@ release-1.0 (slice) sdg_slice  base      GDS         +14.1     0         +9.3   
 release-1.0 (slice) sdg_slice  strip     GDS         +17.2     0         +8.2       0                       clean       4,500
 release-1.0 (top)   sdg_top    base      GDS         -19.5     -77       -22.5      0 (before repair)       clean       8,270
 release-1.0 (top)   sdg_top    strip     GDS         -34.4     -488      -2.7       0 (before repair)       clean       8,253
+slice-input-slew    sdg_top    both      analysis    not run   not run   not run    not run                 not run     not read
 =================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -53,7 +53,7 @@ where it is known):
    run release-1.0: 403 pins at SS on the base top (worst 644.1 ps) and 366
    on the strip top (worst 698.5 ps), all behind slice inputs. Since release
    1.0 the views limit their inputs' transition (below); no top has been
-   built on them yet.
+   built on them yet (run slice-input-slew).
 4. Register clock slew at TT against 60 ps: base 5 pins at up to 70.3 ps,
    strip 6 pins at up to 130.4 ps, registers at the end of long leaf wires;
    the port registers' spread against 46.9 ps on one lockup latch, base
@@ -127,7 +127,8 @@ views, and `signoff run --early` on the placed slice and on the top's
 synthesized netlist. A dry run in a clean clone with an empty HOME
 passed 10 of 10 in 16 min 51 s (commit `c440d39` with the view change of
 the commit after release 1.0 merged, while run release-1.0's top sign-off
-shared the machine).
+shared the machine), and commit `a2b9f61` passed 10 of 10 in 15 min 14 s;
+after it only records, the pending list and documents changed.
 
 Every result, from a clean checkout:
 
