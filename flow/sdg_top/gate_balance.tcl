@@ -52,14 +52,26 @@ proc gate_balance_mean {latencies pins corner} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
-# Lead of a branch's registers at each corner
-proc gate_balance_leads {latencies means sinks} {
+# Lead of a branch's registers at each corner over a target that lies the
+# offset (ps) after the registers' mean
+proc gate_balance_leads {latencies means sinks {offset 0.0}} {
   set leads {}
   dict for {corner mean} $means {
     set branch [gate_balance_mean $latencies $sinks $corner]
-    dict set leads $corner [expr {$branch eq "" ? 0.0 : $mean - $branch}]
+    dict set leads $corner [expr {$branch eq "" ? 0.0 : $mean + $offset - $branch}]
   }
   return $leads
+}
+
+# A branch's target after the registers' mean in ps, from GATE_BALANCE_LATE
+# (pairs of instance and ps); 0 for every other branch
+proc gate_balance_offset {inst} {
+  if {![info exists ::env(GATE_BALANCE_LATE)]} { return 0.0 }
+  set name [string map {\\ ""} [$inst getName]]
+  foreach {pattern offset} $::env(GATE_BALANCE_LATE) {
+    if {$name eq $pattern} { return $offset }
+  }
+  return 0.0
 }
 
 proc gate_balance_latencies {clock} {
@@ -118,7 +130,7 @@ proc gate_balance_chain_at {inst pin_name stem source count} {
 proc gate_balance_fit {clock entries means registers tag} {
   set counts {}
   foreach entry $entries {
-    lassign $entry inst pin stem source sinks leads
+    lassign $entry inst pin stem source sinks leads offset
     gate_balance_chain_at $inst $pin $stem $source 1
     dict set counts $stem 1
   }
@@ -127,10 +139,10 @@ proc gate_balance_fit {clock entries means registers tag} {
     set latencies [gate_balance_latencies $clock]
     set changed 0
     foreach entry $entries {
-      lassign $entry inst pin stem source sinks leads
+      lassign $entry inst pin stem source sinks leads offset
       set count [dict get $counts $stem]
       if {$count == 0} continue
-      set after [gate_balance_leads $latencies $means $sinks]
+      set after [gate_balance_leads $latencies $means $sinks $offset]
       set best_count 0
       set best_residual 1e9
       for {set candidate 0} {$candidate <= 24} {incr candidate} {
@@ -158,15 +170,16 @@ proc gate_balance_fit {clock entries means registers tag} {
   set latencies [gate_balance_latencies $clock]
   set total 0
   foreach entry $entries {
-    lassign $entry inst pin stem source sinks leads
-    set after [gate_balance_leads $latencies $means $sinks]
+    lassign $entry inst pin stem source sinks leads offset
+    set after [gate_balance_leads $latencies $means $sinks $offset]
     set text {}
     dict for {corner lead} $leads {
       lappend text [format "%s %.1f to %.1f ps" $corner $lead [dict get $after $corner]]
     }
     set count [dict get $counts $stem]
     incr total $count
-    puts "$tag: [$inst getName] ([llength $sinks] registers, $count buffers) lead [join $text {, }]"
+    set target [expr {$offset ? [format " (target %.0f ps after the mean)" $offset] : ""}]
+    puts "$tag: [$inst getName] ([llength $sinks] registers, $count buffers) lead [join $text {, }]$target"
   }
   foreach corner [dict keys $means] {
     puts [format "%s: registers' mean %.1f ps before, %.1f ps after (%s)" $tag [dict get $means $corner] \
@@ -190,9 +203,10 @@ proc gate_balance_branches {clock latencies branches registers pin stem threshol
   set entries {}
   foreach branch $branches {
     lassign $branch inst sinks source
-    set leads [gate_balance_leads $latencies $means $sinks]
+    set offset [gate_balance_offset $inst]
+    set leads [gate_balance_leads $latencies $means $sinks $offset]
     if {[tcl::mathfunc::min {*}[dict values $leads]] >= $threshold_ps} {
-      lappend entries [list $inst $pin [$stem $inst] $source $sinks $leads]
+      lappend entries [list $inst $pin [$stem $inst] $source $sinks $leads $offset]
     }
   }
   puts "$tag: [llength $entries] $noun lead by $threshold_ps ps or more at every corner"

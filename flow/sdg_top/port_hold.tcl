@@ -78,6 +78,15 @@ proc port_hold_load {iterm cells hold_margin setup_margin} {
   return $kept
 }
 
+# The ports' hold margin: the repair's margin and PORT_HOLD_EXTRA_MARGIN
+# (route.mk) for the routed tree's move against the ports' reference
+proc port_hold_margin {hold_margin} {
+  if {[info exists ::env(PORT_HOLD_EXTRA_MARGIN)]} {
+    return [expr {$hold_margin + $::env(PORT_HOLD_EXTRA_MARGIN)}]
+  }
+  return $hold_margin
+}
+
 proc port_hold {hold_margin setup_margin cells} {
   set block [ord::get_db_block]
   set forks 0

@@ -74,6 +74,92 @@ proc lockup_leaves {root} {
 }
 lockup_leaves clk_core
 
+# Far registers to the nearest leaf of their own branch
+# ----------------------------------------------------------------------------
+# The tree builder hung some registers on leaves far from them: at the tree
+# of the strip top of run release-1.0, u_registers.g_counter[4].u_counter.
+# low_near sat 116 um from its leaf buffer and others up to 87 um, and the
+# routed top read up to 130.4 ps of clock slew at the typical corner on six
+# register clock pins, against 60 ps. Each register farther than the
+# distance from the buffer that drives its clock moves to the nearest leaf
+# net (clknet_leaf_*) below the same clock gate or port, as the lockup
+# latches do above; leaf balancing and repair follow.
+# The tree that a clock net belongs to, from the tree builder's net names
+# (clknet_leaf_3_clk_core_regs and clknet_4_13__leaf_clk_core_regs are of
+# clk_core_regs, the register tree; clknet_leaf_7_clk_core of the gates'
+# tree, which has no delay ahead of the gates)
+proc far_sink_branch {net} {
+  if {[regexp {^clknet_(?:leaf_\d+|\d+_\d+__leaf)_(.+)$} [$net getName] -> tree]} { return $tree }
+  return ""
+}
+
+proc far_sink_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc far_sinks {distance_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance_um]
+  # Leaf nets of the tree builder, by branch
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*" [$net getName]]} continue
+    set driver [far_sink_driver $net]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    dict lappend leaves [far_sink_branch $net] [list $net $x $y]
+  }
+  if {![dict size $leaves]} { error "far_sinks: no leaf nets" }
+  set moved 0
+  set worst 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    if {[string match "scan_lockup_*" [$inst getName]]} continue
+    # Clock gates keep their place on the gates' tree (gate_balance.tcl)
+    if {[string match "ICG*" [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match "clknet_*" [$net getName]]} continue
+      set driver [far_sink_driver $net]
+      if {$driver eq ""} continue
+      lassign [$inst getLocation] x y
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance <= $limit} continue
+      set branch [far_sink_branch $net]
+      if {$branch eq "" || ![dict exists $leaves $branch]} continue
+      set best ""
+      set best_distance $distance
+      foreach leaf [dict get $leaves $branch] {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$leaf_distance < $best_distance} {
+          set best $leaf_net
+          set best_distance $leaf_distance
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      set worst [expr {max($worst, $best_distance)}]
+      puts [format "far_sinks: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    }
+  }
+  puts [format "far_sinks: %d registers moved, farthest now %.1f um from its leaf" $moved \
+    [expr {$worst / double([$block getDbUnitsPerMicron])}]]
+}
+if {[info exists ::env(FAR_SINK_DISTANCE)]} {
+  far_sinks $::env(FAR_SINK_DISTANCE)
+}
+
 # A buffer of its own beside each latch far from its leaf buffer
 # ----------------------------------------------------------------------------
 # The latches beside the slices' scan pins stand where the top has few
@@ -148,7 +234,7 @@ proc repair_timing_helper {args} {
       source $::env(FLOW_EXCEPTIONS_SDC)
     }
     if {[info exists ::env(PORT_HOLD_TCL)]} {
-      port_hold $::env(HOLD_SLACK_MARGIN) $::env(PORT_HOLD_SETUP_MARGIN) $::env(PORT_HOLD_CELLS)
+      port_hold [port_hold_margin $::env(HOLD_SLACK_MARGIN)] $::env(PORT_HOLD_SETUP_MARGIN) $::env(PORT_HOLD_CELLS)
     }
     estimate_parasitics -placement
   }

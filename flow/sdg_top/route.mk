@@ -55,6 +55,21 @@ export GATE_BALANCE_TCL       = flow/sdg_top/gate_balance.tcl
 export GATE_BALANCE_THRESHOLD = 15           # ps
 export GATE_BALANCE_CELL      = BUFx2_ASAP7_75t_SL
 
+# Gates whose registers are balanced to a later target than the registers'
+# mean, as instance and ps after it (useful skew). The gather's lane
+# registers capture the merge queues' head packets through the slot select
+# and the lane placement (about ten gates and the wire from the queues to
+# the spine's centre), the worst setup class of both tops in run
+# release-1.0: base -19.5 ps on 9 endpoints, strip -34.4 ps on 48. There the
+# gather's branch arrived 21.4 ps (base) and 26.6 ps (strip) before the
+# registers' mean at the slow corner on the routed tops, though at the tree
+# it was balanced to 5.3 ps (base) or led by less than the threshold
+# (strip). Their own paths out go one register hop to the state bus, with
+# 62.5 ps or more of setup slack on the strip top, and their hold slack
+# from the merge queues was 33.6 ps (base) and 34.7 ps (strip) at the slow
+# corner, which hold repair makes up where the later clock takes it.
+export GATE_BALANCE_LATE      = u_gather.u_lane_gate.u_icg 25
+
 # Leaf buffers whose registers lead the registers' mean get a delay chain
 # ahead of their input as well: the tree builder's repair of long clock wires
 # had left leaves from 76 ps before to 43 ps after the mean at the slow corner
@@ -65,6 +80,14 @@ export LEAF_BALANCE_THRESHOLD = 15           # ps
 # their own beside them (post_cts.tcl)
 export LOCKUP_BUFFER_DISTANCE = 25           # um
 export LOCKUP_BUFFER_CELL     = BUFx4f_ASAP7_75t_SL
+
+# Registers farther than this from their leaf buffer move to the nearest
+# leaf of the same branch (post_cts.tcl). The tree builder hung
+# u_registers.g_counter[4].u_counter.low_near on a leaf 116 um away, and
+# others up to 87 um, already at the tree of the strip top of run
+# release-1.0; the routed top then read 130.4 ps of clock slew at the
+# typical corner on 6 register clock pins against 60 ps.
+export FAR_SINK_DISTANCE      = 40           # um
 
 # Setup repair after the tree did not converge on the gather's lane
 # registers at the spine centre: 2,400 iterations took 35 minutes from -149
@@ -108,6 +131,15 @@ ifeq ($(TOP_PORT_HOLD),1)
 export PORT_HOLD_TCL          = flow/sdg_top/port_hold.tcl
 export PORT_HOLD_CELLS        = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PORT_HOLD_SETUP_MARGIN = 20           # ps
+# Input ports' loads are repaired to the hold margin and this much more. On
+# the base top of run release-1.0 hold repair at global route ended at
+# +0.3 ps, and sign-off then read -22.5 ps at the slow corner on scan_in[13]
+# into a merge register's scan input (-13.8 ps typical, -11.0 ps fast) and
+# the strip top -2.7 ps at the fast corner on tile_desc[2]: the port budgets
+# count from one register's early arrival, and the routed tree moved the
+# capture registers by up to 23 ps against it. Internal paths, which see
+# both ends of the tree move alike, keep the plain margin.
+export PORT_HOLD_EXTRA_MARGIN = 25           # ps
 endif
 
 # ============================================================================
