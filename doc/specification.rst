@@ -1233,8 +1233,12 @@ registers of 36 of the 65 gates arrived 15 to 80 ps ahead of the free
 registers at the slow corner, and hold repair stopped at -82.5 ps on a scan
 hop out of such a branch. After the tree, each gate whose registers lead by
 15 ps or more at both corners therefore gets a chain of
-``BUFx4_ASAP7_75t_R`` ahead of its clock pin. The chain length leaves the
-smaller residual lead over the two corners.
+``BUFx2_ASAP7_75t_SL`` ahead of its clock pin, an SLVT buffer like the
+tree's, which tracks the tree from the slow to the fast corner (the RVT
+``BUFx4_ASAP7_75t_R`` of the first chains left a merge slot's gate 22.7 ps
+late at the slow corner when it was 10.2 ps early at the fast one, run
+leaf-balance). The chain length leaves the smaller residual lead over the
+two corners.
 
 The last lockup latch of each core scan chain is clocked from the root of
 ``clk_core`` and passes the bit on the falling edge, half a period after the
@@ -1247,6 +1251,29 @@ registers' clock spread. In run top-cts-base a chain that ended in a slice,
 with no latch, missed the 100 ps functional budget of ``scan_out[5]`` by
 114 ps. The half period that the latch adds is expected to cover the wire
 down the channel, and no routed run has yet measured it.
+
+The gather's lane registers are balanced to a later target than the others.
+They capture the merge queues' head packets through the slot select and the
+lane placement, about ten gates and the wire from the queues at the slices'
+mouths to the spine's centre, and that was the worst setup class of both
+tops in run release-1.0 (base -19.5 ps on 9 endpoints, strip -34.4 ps on 48).
+On those routed tops the gather's branch arrived 21.4 ps (base) and 26.6 ps
+(strip) before the registers' mean at the slow corner, though after the tree
+it had been balanced to within 5.3 ps (base) or led by less than the 15 ps
+threshold (strip). The gather's own paths go one register hop to the state
+bus, with 62.5 ps or more of setup slack on the strip top. Its clock gate's
+chain is therefore sized for a target 25 ps after the registers' mean, and
+hold repair makes up the hold slack that the later clock takes from the
+merge queues' paths (33.6 ps and 34.7 ps at the slow corner before).
+
+The tree builder hangs some registers on a leaf far from them: on the strip
+top of run release-1.0 ``u_registers.g_counter[4].u_counter.low_near`` stood
+116 µm from its leaf buffer after the tree, and the routed top read 130.4 ps
+of clock slew at the typical corner on six register clock pins, against
+60 ps. After the tree, each register more than 40 µm from the buffer that
+drives its clock moves to the nearest leaf of the same tree (the register
+tree, or the tree below its clock gate), where leaf balancing and repair
+then take it up. Clock gates and lockup latches keep their own rules.
 
 Lockup latches inside a chain are clocked like the element ahead of them.
 After the tree, a latch that the tree builder left on an upper net of the
@@ -1423,6 +1450,17 @@ The worst input reads -10.1 ps in sign-off (``u_slice1/grp_data[233]``,
 added to the hold uncertainty at the slices' clock pins. That covers the
 median gap but not the largest, so an input repaired to that margin can still
 miss by 4.7 ps flat. A margin of 15 ps would cover every input of this layout.
+
+An input's minimum delay counts from one register's early clock arrival,
+and the routed tree moves the capture registers against that reference. On
+the base top of run release-1.0 the hold repair at global route ended at
++0.3 ps, and sign-off then read -22.5 ps at the slow corner on
+``scan_in[13]`` into a merge register's scan input (-13.8 ps typical,
+-11.0 ps fast); the strip top read -2.7 ps at the fast corner on
+``tile_desc[2]``. The flow therefore repairs the loads of input ports to
+25 ps over the hold margin, within each load's own setup slack less 20 ps.
+Paths between registers, whose two ends move with the tree alike, keep the
+plain margin.
 
 The view's setup and hold constraints are scalars, each read at one
 transition at the input pin, while the delay of the slice's first cells
