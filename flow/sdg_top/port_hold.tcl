@@ -78,13 +78,17 @@ proc port_hold_load {iterm cells hold_margin setup_margin} {
   return $kept
 }
 
-# The ports' hold margin: the repair's margin and PORT_HOLD_EXTRA_MARGIN
-# (route.mk) for the routed tree's move against the ports' reference
-proc port_hold_margin {hold_margin} {
-  if {[info exists ::env(PORT_HOLD_EXTRA_MARGIN)]} {
-    return [expr {$hold_margin + $::env(PORT_HOLD_EXTRA_MARGIN)}]
+# A port's hold margin: the repair's margin, and PORT_HOLD_EXTRA_MARGIN
+# (route.mk) for the routed tree's move against the ports' reference, on
+# every port that PORT_HOLD_EXTRA_EXCLUDE (patterns) does not name
+proc port_hold_margin {hold_margin {port ""}} {
+  if {![info exists ::env(PORT_HOLD_EXTRA_MARGIN)]} { return $hold_margin }
+  if {$port ne "" && [info exists ::env(PORT_HOLD_EXTRA_EXCLUDE)]} {
+    foreach pattern $::env(PORT_HOLD_EXTRA_EXCLUDE) {
+      if {[string match $pattern $port]} { return $hold_margin }
+    }
   }
-  return $hold_margin
+  return [expr {$hold_margin + $::env(PORT_HOLD_EXTRA_MARGIN)}]
 }
 
 proc port_hold {hold_margin setup_margin cells} {
@@ -103,16 +107,17 @@ proc port_hold {hold_margin setup_margin cells} {
       if {[$iterm isInputSignal]} { lappend iterms $iterm }
     }
     if {![llength $iterms]} continue
+    set port_margin [port_hold_margin $hold_margin [$bterm getName]]
     set failing {}
     foreach iterm $iterms {
       lassign [port_hold_slacks [port_hold_pin $iterm]] hold setup
-      if {$hold < $hold_margin} { lappend failing $iterm }
+      if {$hold < $port_margin} { lappend failing $iterm }
     }
     if {![llength $failing]} continue
     incr forks
     foreach iterm $failing {
       incr loads
-      set added [port_hold_load $iterm $cells $hold_margin $setup_margin]
+      set added [port_hold_load $iterm $cells $port_margin $setup_margin]
       if {!$added} { incr setup_bound }
       incr total $added
     }

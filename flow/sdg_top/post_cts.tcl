@@ -234,7 +234,7 @@ proc repair_timing_helper {args} {
       source $::env(FLOW_EXCEPTIONS_SDC)
     }
     if {[info exists ::env(PORT_HOLD_TCL)]} {
-      port_hold [port_hold_margin $::env(HOLD_SLACK_MARGIN)] $::env(PORT_HOLD_SETUP_MARGIN) $::env(PORT_HOLD_CELLS)
+      port_hold $::env(HOLD_SLACK_MARGIN) $::env(PORT_HOLD_SETUP_MARGIN) $::env(PORT_HOLD_CELLS)
     }
     estimate_parasitics -placement
   }

@@ -50,7 +50,7 @@ proc top_repair {tag setup_margin slew_margin setup_passes hold_margin} {
   # 71.6 ps at the fast one (run clean-base3)
   if {[info exists ::env(PORT_HOLD_TCL)]} {
     if {[info commands port_hold] eq ""} { source $::env(PORT_HOLD_TCL) }
-    port_hold [port_hold_margin $hold_margin] $::env(PORT_HOLD_SETUP_MARGIN) $::env(PORT_HOLD_CELLS)
+    port_hold $hold_margin $::env(PORT_HOLD_SETUP_MARGIN) $::env(PORT_HOLD_CELLS)
   }
   repair_timing -hold -hold_margin $hold_margin -max_utilization 90
   if {[info exists ::env(HOLD_DELAY_CELLS)]} {

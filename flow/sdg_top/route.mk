@@ -140,6 +140,11 @@ export PORT_HOLD_SETUP_MARGIN = 20           # ps
 # capture registers by up to 23 ps against it. Internal paths, which see
 # both ends of the tree move alike, keep the plain margin.
 export PORT_HOLD_EXTRA_MARGIN = 25           # ps
+# but not on the AXI ports, whose read data is setup-bound and passed hold
+# at sign-off without it: on them the extra margin took setup at global
+# route from -60.2 ps (run release-1.0) to -114.2 ps, into the capture's
+# beat register and the finder's segment bits (run gather-skew)
+export PORT_HOLD_EXTRA_EXCLUDE = axi_*
 endif
 
 # ============================================================================
