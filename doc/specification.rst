@@ -1460,7 +1460,12 @@ the base top of run release-1.0 the hold repair at global route ended at
 ``tile_desc[2]``. The flow therefore repairs the loads of input ports to
 25 ps over the hold margin, within each load's own setup slack less 20 ps.
 Paths between registers, whose two ends move with the tree alike, keep the
-plain margin.
+plain margin, and so do the AXI ports. Their read data is setup-bound and
+passed hold in sign-off with the plain margin (run release-1.0); with the
+extra margin the flow put 4,223 hold cells at the spine's west end against
+1,831, setup at global route fell from -60.2 ps to -114.2 ps, and the
+global routes' update then detoured the read data's nets through the crowd
+(run gather-skew).
 
 The view's setup and hold constraints are scalars, each read at one
 transition at the input pin, while the delay of the slice's first cells
