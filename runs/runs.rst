@@ -24,7 +24,8 @@ counting it, and its full detailed route cleared it. The DRC of runs top-route-h
 top-port-hold and top-trunk-eco2 is the sign-off check's, on the 328 windows it sampled of the
 die's 1,638; their cell area is the top's own cells. A cell area marked
 "flow" is the flow's final report's, taps included. The WNS of run
-slice-hold-hb1 is the flow's final report's. The top's rows before
+slice-hold-hb1 is the flow's final report's; run slice-hb1-m35's figures are
+its sign-off run's, without the locked limits. The top's rows before
 routing read the flow's own reports.
 Each run has a record of the same name in this folder.
 
@@ -76,4 +77,5 @@ release-1.0 (top)   sdg_top    strip     GDS         -34.4     -488      -2.7   
 slice-input-slew    sdg_top    both      analysis    not run   not run   not run    not run                 not run     not read
 gather-skew         sdg_top    base      global rt.  -35.8     -700      -25.4      GRT-0115 at the update  not run     not read
 gather-skew         sdg_top    strip     global rt.  -24.6     -600      -11.4      not updated             not run     not read
+slice-hb1-m35       sdg_slice  strip     GDS         +4.7      0         +5.6       not read                clean       4,441
 =================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============
