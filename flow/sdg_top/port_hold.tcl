@@ -44,6 +44,38 @@ proc port_hold_net {bterm} {
   return $net
 }
 
+# The loads of a port's net, through the buffers that placement and repair
+# put on it: on the base top of run gather-skew2 the read-data bit
+# axi_rdata[74] reached the finder's bitmap register through a placement
+# buffer that also drove the capture's logic, so the buffer's input was the
+# one load that this repair saw, its setup slack was the capture's, and the
+# bitmap register kept -30.6 ps of hold at global route. Each register or
+# gate behind such buffers is a load of its own here. The delay cells that
+# this repair inserts (PORT_HOLD_CELLS) are loads, not buffers to descend.
+proc port_hold_loads {net} {
+  set loads {}
+  set nets [list $net]
+  for {set depth 0} {[llength $nets] && $depth < 8} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "BUF*" $master] && ![string match "port_hold*" [$inst getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+          continue
+        }
+        lappend loads $iterm
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
 # Delay cells ahead of one load: the smallest cell that meets the hold margin,
 # the next size only while setup keeps its margin, and a second cell in series
 # when the largest is not enough. Returns the number of cells kept.
@@ -102,10 +134,7 @@ proc port_hold {hold_margin setup_margin cells} {
     if {[$bterm getSigType] in {CLOCK POWER GROUND}} continue
     set net [port_hold_net $bterm]
     if {$net eq "" || [$net getSigType] eq "CLOCK"} continue
-    set iterms {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend iterms $iterm }
-    }
+    set iterms [port_hold_loads $net]
     if {![llength $iterms]} continue
     set port_margin [port_hold_margin $hold_margin [$bterm getName]]
     set failing {}
