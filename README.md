@@ -61,15 +61,44 @@ where it is known):
 5. The strip slice's utilization, 48.2% against 48%: its hold repair places
    3,857 BUFx2 at the tree against the base slice's 3,045. A trial with
    HB1xp67 alone gave 47.7% but one fanout net 5.6 ps over the slew limit
-   (run slice-hold-hb1).
+   (run slice-hold-hb1); with a 35% slew margin as well, that net passed
+   the flow's report but failed sign-off at the fast corner, 327.6 ps
+   against 320 ps on 23 pins (run slice-hb1-m35).
 6. The ECO stage's incremental route (`ECO_FULL_ROUTE = 0`) is not yet
    tried.
 
 
-Since release 1.0, `main` adds a change that no run has used yet: each
-slice view now gives its data inputs a 150 ps transition limit, with setup
-constraints read at that transition and hold constraints at zero transition
-(specification, Clocking). It is the fix for the flat setup gap above.
+### After release 1.0
+
+Release 1.0 and its figures above stand as the block's figures of record.
+Since then `main` changed the flow, and these runs used the changes
+(records in `runs/`):
+
+| Change on `main` | Commit | Run |
+|---|---|---|
+| Slice views: a 150 ps transition limit on every data input, setup read at it, hold at zero transition (specification, Clocking) | `a2b9f61` | gather-skew, gather-skew2 |
+| Top: the gather's lane gate balanced to 25 ps after the registers' mean; registers over 40 um from their leaf moved to the nearest leaf of their tree; input ports' loads repaired to 25 ps over the hold margin | `98ae9f9` | gather-skew, gather-skew2 |
+| Top: the AXI ports keep the plain hold margin | `8f55c4d` | gather-skew2 |
+| Top: the ports' hold repair takes each load behind a buffer on the port's net | `5ea8911` | none yet |
+
+- Run gather-skew (`make signoff` of both revisions on the slices of run
+  release-1.0) was stopped at global route. With the views' limit the
+  top's placement buffered 180 nets to the slices' inputs (31 before), and
+  the top's netlist stayed the same file. The extra hold margin on the AXI
+  read data put 4,223 hold cells at the spine's west end (1,831 in run
+  release-1.0), and the global routes' update then broke the base top's
+  timing (setup -6,585.1 ps on detoured read-data nets).
+- Run gather-skew2 repeats it from the tree without the extra margin on the
+  AXI ports. At global route it had no overflow, and its setup was -2.4 ps
+  (base) and -29.9 ps (strip), with hold at -27.1 ps and -26.6 ps. The
+  base's hold miss is the finder's bitmap register, behind a placement
+  buffer that the ports' hold repair did not look through (commit
+  `5ea8911`, not yet run). Its routes, sign-off runs and project checks
+  were still running when this README was written.
+- Run slice-hb1-m35, a trial of the strip slice with HB1xp67 as its hold
+  cell and a 35% slew margin, met the 48% utilization (47.7%), but its
+  sign-off failed on 23 pins of one 93-load net at the fast corner
+  (327.6 ps against 320 ps). The slice's flow is unchanged.
 
 The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
 `29698e1`); both revisions use one netlist of each level, synthesized once in
