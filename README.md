@@ -156,8 +156,10 @@ views, and `signoff run --early` on the placed slice and on the top's
 synthesized netlist. A dry run in a clean clone with an empty HOME
 passed 10 of 10 in 16 min 51 s (commit `c440d39` with the view change of
 the commit after release 1.0 merged, while run release-1.0's top sign-off
-shared the machine), and commit `a2b9f61` passed 10 of 10 in 15 min 14 s;
-after it only records, the pending list and documents changed.
+shared the machine), and commit `a2b9f61` passed 10 of 10 in 15 min 14 s. Commit `98ae9f9`
+passed 10 of 10 in 30 min 47 s beside run gather-skew's top placements;
+after it only the top's route-stage scripts (which the test command does
+not run), records and documents changed.
 
 Every result, from a clean checkout:
 
