@@ -76,3 +76,80 @@ such buffers a load of its own.
 The routes went ahead with hold at -27 ps, since the ECO stage on the routed
 top is the place for a class of a few endpoints, and the sign-off runs
 measure what the three fixes of run gather-skew do at every class.
+
+Detailed route and final report
+-------------------------------
+
+Violations after each pass (``5_2_route.log``), and the route stage's time
+at 7 threads:
+
+- base: 26,421, 4,997, 3,497, 103, 15, 1, 1, 0 (2 h 7 min, 19.6 GB peak);
+  final report and GDS at 04:29 UTC
+- strip: 27,074, 5,304, 3,574, 132, 0 (2 h 10 min, 20.2 GB peak); final
+  report and GDS at 04:41 UTC
+
+The flow's final report (``6_finish.rpt``)::
+
+  base   worst slack max -37.87, tns max -1036.57, setup violation count 66, hold violation count 18, max slew violation count 1
+  strip  worst slack max -23.65, tns max -242.69, setup violation count 29, hold violation count 7, max slew violation count 0
+
+Both worst setup paths end in the gather's lane registers. The base top's,
+``u_merge.g_queue[1].u_queue.head_avail[0]`` into ``u_gather.lane_data[103]``,
+launches at 587.0 ps and captures at 498.5 ps (1,436.5 ps less the period):
+the gather's clock still arrives 88.5 ps before the queue's with the
+derates, against 120.3 ps on run release-1.0's strip top, and its data path
+is 808 ps through the lanes' counts, the first-lane select and the lane
+placement, with three placement buffers of 7 to 38 loads on it.
+
+Base top's sign-off
+-------------------
+
+``signoff run signoff/sdg_top.toml -D revision=base`` on this build, 04:30
+to 05:17 UTC::
+
+  FAIL  electrical   11 of 13 items passed, 275 s
+          fail slew/func/SS: 1 pins over; worst place21609/A 0.3212 ns (at most 0.32)
+  OPEN  slack        26 of 33 items passed, 302 s
+          fail setup/func/SS: -0.045283 ns (at least 0), u_parser.grp_data[264]$_DFF_P_/QN to u_slice7/grp_data[264]; 98 of 25239 endpoints miss, by 1.403 ns in all
+          fail hold/func/SS: -0.02499 ns (at least 0), axi_rdata[87] to u_parser.u_finder.bitmap[87]$_DFF_P_/D; 3 of 25237 endpoints miss, by 0.07094 ns in all
+          fail hold/func/TT: -0.023061 ns (at least 0), axi_rdata[87] to u_parser.u_finder.bitmap[87]$_DFF_P_/D; 5 of 25237 endpoints miss
+          fail hold/func/FF: -0.026656 ns (at least 0), axi_rdata[87] to u_parser.u_finder.bitmap[87]$_DFF_P_/D; 16 of 25237 endpoints miss
+  PASS  ir           2 of 2 items passed, 977 s
+  OPEN  clocks       13 of 16 items passed, 1137 s
+          fail port_skew/func/SS/clk_core: 0.088893 ns (at most 0.0469), scan_lockup_10_2/CLK at 0.6228, mean 0.5339; 16 of 1483 port registers over
+  PASS  drc          3 of 3 items passed, 2832 s
+  FAIL  record       20 of 22 items passed, 0 s
+          fail cell_area_um2: 8684.2, recorded as 8270.5 (within 165)
+          fail setup_slack_ns: -0.045283, recorded as -0.019534 (within 0.0188)
+  SIGNOFF FAIL sdg_top-base (not signed off): 26 passed; failed: electrical, record; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+and from its items: ``slew/func/TT pass 45.315 ps (at most 60),
+scan_lockup_3_1/CLK; 0 of 10502 pins over``; IR drop 2.31% (VSS) and 2.23%
+(VDD); power 601.1 mW. The worst setup endpoints at the slow corner
+(``timing/func/SS/setup.rpt``)::
+
+  -0.0453 u_parser.grp_data[264]                      -> u_slice7/grp_data[264]
+  -0.0379 u_merge.g_queue[1].u_queue.head_avail[0]    -> u_gather.lane_data[103]
+  -0.0350 u_merge.g_queue[7].u_queue.head_avail[0]    -> u_gather.lane_addr[40]
+  -0.0339 u_parser.grp_data[264]                      -> u_slice6/grp_data[264]
+  -0.0312 u_merge.g_queue[1].u_queue.head_avail[0]    -> u_gather.lane_data[117]
+
+Against run release-1.0's base top, class by class:
+
+- Register clock slew at the typical corner passes: 45.3 ps at most, 0
+  pins over (70.3 ps on 5 pins). The far registers' move is the fix.
+- ``scan_in[13]`` is off the hold list (-22.5 ps at SS before); the hold
+  misses are now the finder's bitmap registers behind the AXI read data
+  (-25.0 ps SS, -26.7 ps FF), the cause found at global route above.
+- The parser's data into the slices is the worst setup class, -45.3 ps on
+  98 endpoints: the views now read its setup constraints at the 150 ps
+  input transition, which is what flat timing read before (-52.8 ps on run
+  release-1.0's layout).
+- The merge queues into the gather read -37.9 ps, against -19.5 ps: the
+  later target did not carry to the routed tree's skew, and the path is
+  long in logic (above).
+- The lockup latches' spread is unchanged in kind: 88.9 ps on
+  ``scan_lockup_10_2`` with 16 port registers over (57.3 ps, one latch).
+- One slew pin at 321.2 ps (``place21609/A``), against none.
+- The figures moved against ``runs/signoff.csv`` (record), which only a run
+  with ``--record`` writes.

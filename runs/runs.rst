@@ -13,7 +13,7 @@ its pass n, and "left" those at a stopped route. Runs top-trunk, top-trunk-eco a
 TNS and hold are the flow's final report, as are those of the top in run
 clean-base; its slice row is the sign-off run's. The rows of runs clean-base2,
 slice-slew30, top-slew30, clean-base3, strip-slice, strip-top, top-base4 and
-release-1.0 are the sign-off runs'; the cell areas of run release-1.0 are
+release-1.0 and gather-skew2 are the sign-off runs'; the cell areas of run release-1.0 are
 the sign-off command's ``cell_area_um2``. Run slice-input-slew built no
 layout: it read those of runs top-base4 and strip-top.
 The rows of run gather-skew are its global-route repair's figures after
@@ -78,4 +78,5 @@ slice-input-slew    sdg_top    both      analysis    not run   not run   not run
 gather-skew         sdg_top    base      global rt.  -35.8     -700      -25.4      GRT-0115 at the update  not run     not read
 gather-skew         sdg_top    strip     global rt.  -24.6     -600      -11.4      not updated             not run     not read
 slice-hb1-m35       sdg_slice  strip     GDS         +4.7      0         +5.6       not read                clean       4,441
+gather-skew2        sdg_top    base      GDS         -45.3     -1,403    -26.7      0 (before repair)       clean       8,684
 =================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -89,12 +89,20 @@ Since then `main` changed the flow, and these runs used the changes
   release-1.0), and the global routes' update then broke the base top's
   timing (setup -6,585.1 ps on detoured read-data nets).
 - Run gather-skew2 repeats it from the tree without the extra margin on the
-  AXI ports. At global route it had no overflow, and its setup was -2.4 ps
-  (base) and -29.9 ps (strip), with hold at -27.1 ps and -26.6 ps. The
-  base's hold miss is the finder's bitmap register, behind a placement
-  buffer that the ports' hold repair did not look through (commit
-  `5ea8911`, not yet run). Its routes, sign-off runs and project checks
-  were still running when this README was written.
+  AXI ports (commit `8f55c4d`). Both tops routed clean. The base top's
+  sign-off run: SIGNOFF FAIL, 26 checks passed; against run release-1.0
+  the register clock slew at TT now passes (45.3 ps at most, 70.3 ps on 5
+  pins before) and `scan_in[13]` is off the hold list, but setup is
+  -45.3 ps (the parser's data into the slices, which the views now judge
+  at the 150 ps transition; -52.8 ps flat before) and -37.9 ps into the
+  gather (-19.5 ps before), hold is -26.7 ps at FF on the finder's bitmap
+  registers behind the AXI read data, the lockup latches' spread is
+  88.9 ps, one pin is at 321.2 ps of slew, and `record` fails since the
+  figures moved. The bitmap's hold miss comes from a placement buffer
+  that the ports' hold repair did not look through (commit `5ea8911`, not
+  yet run). The strip top's sign-off run and both revisions' project
+  checks were still running when this README was written. Release 1.0
+  therefore stays the better build of the base top.
 - Run slice-hb1-m35, a trial of the strip slice with HB1xp67 as its hold
   cell and a 35% slew margin, met the 48% utilization (47.7%), but its
   sign-off failed on 23 pins of one 93-load net at the fast corner
@@ -159,7 +167,8 @@ the commit after release 1.0 merged, while run release-1.0's top sign-off
 shared the machine), and commit `a2b9f61` passed 10 of 10 in 15 min 14 s. Commit `98ae9f9`
 passed 10 of 10 in 30 min 47 s beside run gather-skew's top placements;
 after it only the top's route-stage scripts (which the test command does
-not run), records and documents changed.
+not run), records and documents changed. Commit `f7c748f` passed 10 of
+10 in 25 min 24 s beside run gather-skew2's sign-off runs.
 
 Every result, from a clean checkout:
 
