@@ -101,6 +101,12 @@ derates, against 120.3 ps on run release-1.0's strip top, and its data path
 is 808 ps through the lanes' counts, the first-lane select and the lane
 placement, with three placement buffers of 7 to 38 loads on it.
 
+.. image:: images/sdg_top_base_gather_skew2_routed.png
+   :alt: Base top of run gather-skew2, routed
+
+.. image:: images/sdg_top_strip_gather_skew2_routed.png
+   :alt: Strip top of run gather-skew2, routed
+
 Base top's sign-off
 -------------------
 
