@@ -159,3 +159,38 @@ Against run release-1.0's base top, class by class:
 - One slew pin at 321.2 ps (``place21609/A``), against none.
 - The figures moved against ``runs/signoff.csv`` (record), which only a run
   with ``--record`` writes.
+
+Strip top's sign-off
+--------------------
+
+``signoff run signoff/sdg_top.toml -D revision=strip`` on this build, 05:17
+to 06:03 UTC, after the base top's::
+
+  PASS  electrical   13 of 13 items passed, 243 s
+  OPEN  slack        26 of 33 items passed, 250 s
+          fail setup/func/SS: -0.043867 ns (at least 0), u_parser.grp_data[289]$_DFF_P_/QN to u_slice7/grp_data[289]; 97 of 25239 endpoints miss, by 1.082 ns in all
+          fail hold/func/SS: -0.006719 ns (at least 0), axi_rdata[375] to u_parser.u_finder.bitmap[375]$_DFF_P_/D; 1 of 25237 endpoints miss
+          fail hold/func/TT: -0.010698 ns (at least 0), axi_rdata[375] to u_parser.u_finder.bitmap[375]$_DFF_P_/D; 1 of 25237 endpoints miss
+          fail hold/func/FF: -0.016552 ns (at least 0), axi_rdata[375] to u_parser.u_finder.bitmap[375]$_DFF_P_/D; 10 of 25237 endpoints miss
+  PASS  ir           2 of 2 items passed, 929 s
+  OPEN  clocks       11 of 16 items passed, 1009 s
+          fail port_skew/func/SS/clk_core: 0.10138 ns (at most 0.0469), scan_lockup_0_2/CLK at 0.6548, mean 0.5535; 1 of 1483 port registers over
+          fail slew/func/TT: 69.187 ps (at most 60), u_walker.desc_draws[23]$_DFFE_PP_/CLK; 1 of 10502 pins over
+  PASS  drc          3 of 3 items passed
+  FAIL  record       21 of 22 items passed, 0 s
+          fail cell_area_um2: 8644.4, recorded as 8253.1 (within 165)
+  SIGNOFF FAIL sdg_top-strip (not signed off): 27 passed; failed: record; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The five worst setup endpoints at the slow corner are all the parser's
+data into slices 6 and 7 (-43.9 to -27.1 ps); the gather's paths are not
+among them. Against run release-1.0's strip top: the gather's class falls
+out of the five worst (-34.4 ps before), the register clock slew at TT is
+69.2 ps on one pin (130.4 ps on six), hold misses move from
+``tile_desc[2]`` (-2.7 ps) to the finder's bitmap registers (-16.6 ps at
+FF), the parser into the slices reads -43.9 ps at the views' transition
+(-58.9 ps flat before), and one lockup latch is 101.4 ps off the port
+registers' mean (88.4 ps before).
+
+Not run in this session: the project checks of either revision and the pin
+comparison of this build, which were to follow the sign-off runs.
+

@@ -79,4 +79,5 @@ gather-skew         sdg_top    base      global rt.  -35.8     -700      -25.4  
 gather-skew         sdg_top    strip     global rt.  -24.6     -600      -11.4      not updated             not run     not read
 slice-hb1-m35       sdg_slice  strip     GDS         +4.7      0         +5.6       not read                clean       4,441
 gather-skew2        sdg_top    base      GDS         -45.3     -1,403    -26.7      0 (before repair)       clean       8,684
+gather-skew2        sdg_top    strip     GDS         -43.9     -1,082    -16.6      0 (before repair)       clean       8,644
 =================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -100,9 +100,14 @@ Since then `main` changed the flow, and these runs used the changes
   88.9 ps, one pin is at 321.2 ps of slew, and `record` fails since the
   figures moved. The bitmap's hold miss comes from a placement buffer
   that the ports' hold repair did not look through (commit `5ea8911`, not
-  yet run). The strip top's sign-off run and both revisions' project
-  checks were still running when this README was written. Release 1.0
-  therefore stays the better build of the base top.
+  yet run). The strip top's sign-off run: SIGNOFF FAIL, 27 checks
+  passed, failed only on `record` (its cell area moved); open: setup
+  -43.9 ps (the parser into the slices), hold -16.6 ps at FF (the bitmap
+  registers), register clock slew 69.2 ps on one pin (130.4 ps on six
+  before) and one lockup latch 101.4 ps off the port registers' mean. The
+  gather's paths are no longer among its five worst. The project checks
+  and the pin comparison of this build were not run in this session.
+  Release 1.0 stays the build of record.
 - Run slice-hb1-m35, a trial of the strip slice with HB1xp67 as its hold
   cell and a 35% slew margin, met the 48% utilization (47.7%), but its
   sign-off failed on 23 pins of one 93-load net at the fast corner
