@@ -191,6 +191,24 @@ FF), the parser into the slices reads -43.9 ps at the views' transition
 (-58.9 ps flat before), and one lockup latch is 101.4 ps off the port
 registers' mean (88.4 ps before).
 
-Not run in this session: the project checks of either revision and the pin
-comparison of this build, which were to follow the sign-off runs.
+Project checks
+--------------
+
+The base revision's project checks ran after the strip top's sign-off run
+(``make project-checks REVISION=base``, from 06:04 UTC): scan flush PASS at
+both levels, four-state PASS on the RTL and the netlist, and flat timing
+FAIL::
+
+  mode   corner  setup ps   hold ps setup viol hold viol unannotated    cells
+  func   slow       -42.9     -25.0         89         3           0   303482
+  func   fast       171.4     -26.7          0        22           0   303482
+  FAIL  func slow slew           1 pins over their Liberty limit, 0 inside the slices, worst place21609/A 321.2 ps
+  PASS  func fast slew           0 pins over their Liberty limit, 0 inside the slices
+
+Flat setup (-42.9 ps) now lies within 2.4 ps of the top's sign-off
+(-45.3 ps), where run release-1.0 read -52.8 ps flat against -19.5 ps, and
+no pin inside the slices is over its transition limit (403 before): the
+views' limit closed the gap between the levels. The level checks of the
+base revision, the strip revision's project checks and the pin comparison
+of this build were not run to the end in this session.
 

@@ -105,8 +105,13 @@ Since then `main` changed the flow, and these runs used the changes
   -43.9 ps (the parser into the slices), hold -16.6 ps at FF (the bitmap
   registers), register clock slew 69.2 ps on one pin (130.4 ps on six
   before) and one lockup latch 101.4 ps off the port registers' mean. The
-  gather's paths are no longer among its five worst. The project checks
-  and the pin comparison of this build were not run in this session.
+  gather's paths are no longer among its five worst. On the base revision
+  the project checks ran in part: scan flush and four-state pass, and
+  flat timing fails at -42.9 ps setup and -26.7 ps hold, within 2.4 ps of
+  the top's sign-off, with no pin inside the slices over its transition
+  limit (403 in run release-1.0): the views' limit closed the gap between
+  the levels. The base's level checks, the strip's project checks and the
+  pin comparison of this build were not run to the end.
   Release 1.0 stays the build of record.
 - Run slice-hb1-m35, a trial of the strip slice with HB1xp67 as its hold
   cell and a 35% slew margin, met the 48% utilization (47.7%), but its
