@@ -164,7 +164,7 @@ Strip top's sign-off
 --------------------
 
 ``signoff run signoff/sdg_top.toml -D revision=strip`` on this build, 05:17
-to 06:03 UTC, after the base top's::
+to 05:57 UTC, after the base top's::
 
   PASS  electrical   13 of 13 items passed, 243 s
   OPEN  slack        26 of 33 items passed, 250 s
@@ -195,7 +195,7 @@ Project checks
 --------------
 
 The base revision's project checks ran after the strip top's sign-off run
-(``make project-checks REVISION=base``, from 06:04 UTC): scan flush PASS at
+(``make project-checks REVISION=base``, 05:57 to 06:15 UTC): scan flush PASS at
 both levels, four-state PASS on the RTL and the netlist, and flat timing
 FAIL::
 
@@ -208,7 +208,8 @@ FAIL::
 Flat setup (-42.9 ps) now lies within 2.4 ps of the top's sign-off
 (-45.3 ps), where run release-1.0 read -52.8 ps flat against -19.5 ps, and
 no pin inside the slices is over its transition limit (403 before): the
-views' limit closed the gap between the levels. The level checks of the
-base revision, the strip revision's project checks and the pin comparison
-of this build were not run to the end in this session.
+views' limit closed the gap between the levels. The level checks passed
+(``check_levels: PASS (0 failed)``). The strip revision's project checks
+were stopped at the session's close, and the pin comparison of this build
+was not run.
 

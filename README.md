@@ -110,8 +110,9 @@ Since then `main` changed the flow, and these runs used the changes
   flat timing fails at -42.9 ps setup and -26.7 ps hold, within 2.4 ps of
   the top's sign-off, with no pin inside the slices over its transition
   limit (403 in run release-1.0): the views' limit closed the gap between
-  the levels. The base's level checks, the strip's project checks and the
-  pin comparison of this build were not run to the end.
+  the levels. The base's level checks pass; the strip's project checks
+  were stopped at the session's close, and the pin comparison of this
+  build was not run.
   Release 1.0 stays the build of record.
 - Run slice-hb1-m35, a trial of the strip slice with HB1xp67 as its hold
   cell and a 35% slew margin, met the 48% utilization (47.7%), but its
