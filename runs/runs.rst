@@ -14,8 +14,8 @@ TNS and hold are the flow's final report, as are those of the top in run
 clean-base; its slice row is the sign-off run's. The rows of runs clean-base2,
 slice-slew30, top-slew30, clean-base3, strip-slice, strip-top, top-base4 and
 release-1.0 and gather-skew2 are the sign-off runs'; the cell areas of run release-1.0 are
-the sign-off command's ``cell_area_um2``. Run slice-input-slew built no
-layout: it read those of runs top-base4 and strip-top.
+the sign-off command's ``cell_area_um2``. Runs slice-input-slew and skew-probe built no
+layout: they read those of runs top-base4 and strip-top, and of run release-1.0.
 The rows of run gather-skew are its global-route repair's figures after
 hold repair, before the global routes' update, which broke them (setup
 -6,585.1 ps on the base top); its strip top stopped before the update.
@@ -75,6 +75,7 @@ release-1.0 (slice) sdg_slice  strip     GDS         +17.2     0         +8.2   
 release-1.0 (top)   sdg_top    base      GDS         -19.5     -77       -22.5      0 (before repair)       clean       8,270
 release-1.0 (top)   sdg_top    strip     GDS         -34.4     -488      -2.7       0 (before repair)       clean       8,253
 slice-input-slew    sdg_top    both      analysis    not run   not run   not run    not run                 not run     not read
+skew-probe          sdg_top    both      analysis    not run   not run   not run    not run                 not run     not read
 gather-skew         sdg_top    base      global rt.  -35.8     -700      -25.4      GRT-0115 at the update  not run     not read
 gather-skew         sdg_top    strip     global rt.  -24.6     -600      -11.4      not updated             not run     not read
 slice-hb1-m35       sdg_slice  strip     GDS         +4.7      0         +5.6       not read                clean       4,441

@@ -22,7 +22,14 @@ with the locked limits beside it, `make handoff` and the sign-off command's
 release bars on that build. The git tag `release-1.0` marks the commit that
 records it. Every figure in this README comes from run release-1.0 unless a
 row names another run; `runs/release-1.0.rst` holds the run's record and
-`signoff/pending` every open item with its figure.
+`signoff/pending` every open item with its figure. Run release-1.0 is the
+last full run (every level of both revisions, the project checks and the
+pin comparison), and the pending rows match it; where run gather-skew2
+(commit `8f55c4d`, both tops from the tree and their sign-off runs, below)
+also misses, its figures follow in the same row, and its other misses
+(one slew pin on the base top, and `record` on both, since its figures
+are not recorded) are in its record. `main` is at a later commit whose
+flow no run has used yet (below).
 
 | Level | Base | Strip |
 |---|---|---|
