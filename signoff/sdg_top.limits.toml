@@ -73,6 +73,10 @@ figure = "bench_replay_cycles"     # cycles per 32-group draw with 128 changes
 max = 32
 
 [[goal]]
+figure = "bench_one_slice_replay_cycles"   # the same draw with its 128 changes in one slice's groups
+max = 32
+
+[[goal]]
 figure = "bench_latency_cycles"    # AXI beat to state bus, without contention
 max = 12
 

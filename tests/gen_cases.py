@@ -509,10 +509,16 @@ def case_one_slice(seed):
     case.tile([case.draw(full(slice0))])
     case.wait_idle()
 
-    # all 128 changes of each draw in slice 0
+    # the worst arrangement of 128 changes in one slice: 24 unchanged groups
+    # of slices 1 to 7, then slice 0's eight 16-change groups in a row, every
+    # group visited once before
+    others = [g for g in range(1, 28) if g % sdg.SLICES]
+    heavy0 = list(range(256, 320, sdg.SLICES))
+    case.tile([case.draw(full(others + heavy0))])
+    case.wait_idle()
     case.op(OP_MEASURE, x32=1)
     for _ in range(2):
-        case.tile([case.draw(spread(rng, slice0, 128)) for _ in range(8)])
+        case.tile([case.draw({**{g: 0 for g in others}, **full(heavy0)}) for _ in range(8)])
     case.wait_idle()
     case.op(OP_MEASURE, x32=0)
 
