@@ -451,7 +451,8 @@ Errors
 
 An error response is any ``axi_rresp`` other than 00 (OKAY). Each error is
 handled as follows. In each case the shadow holds exactly the values sent on
-the state bus.
+the state bus. The render front end applies every lane it receives, the lanes
+of an errored draw included.
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +520,8 @@ A tile's bucket bursts are issued in address order and its record reads in
 entry order. The next tile's first bucket burst may be issued while the
 current tile's records are still being read. How bucket bursts and record
 reads interleave is order free. At most 8 bursts are outstanding.
+Addresses wrap modulo 2^40, so a bucket or record that passes the top of the
+address space continues at address 0 in a new burst.
 
 Read data
 ---------
@@ -1020,7 +1023,14 @@ resource.
      - The tile in flight keeps the old enables. The new enables apply from
        the next boundary between tiles at which the pipeline is empty. A write
        that meets that boundary applies to the next tile or the one after
-       (order free).
+       (order free). A tile is in flight from the record read of its first
+       draw. A tile taken before the write whose record reads have not begun
+       uses the new enables. With the block idle, a write applies to the next
+       tile.
    * - ``BUCKET_BASE`` write while tiles are queued
      - Tiles whose bucket read has not started use the new base, and for a
-       tile whose read starts with the write the base is order free.
+       tile whose read starts with the write the base is order free. A tile's
+       bucket read starts when its first bucket burst is presented on the AR
+       channel. The tile takes ``BUCKET_BASE_HI`` and ``BUCKET_BASE_LO`` as
+       they stand then, so a tile that starts between writes of the two uses
+       the new value of one and the old value of the other.

@@ -1583,8 +1583,8 @@ A register with a reset value is cleared at the first clock edge after its
 synchronizer asserts. The lengths cover what is cleared by the flow of data
 rather than by a register's reset. For the core domain, 16 cycles exceed
 the 13 edges of the longest pipeline (n to n+12), the 2 edges of each
-``sdg_sync`` and the slice's own reset register. For the ring domain, 8 cycles (40 ns) cover the node's two
-register stages, the two edges of the acknowledge synchronizer, and the
+``sdg_sync`` and the slice's own reset register. For the ring domain, 8 cycles (40 ns) cover the node's output
+register and its pending request, the two edges of the acknowledge synchronizer, and the
 core side's response to a dropped request (about 3 ns). The crossing needs no
 more, because after a core reset the core side performs a pending request, and
 after a ring reset the ring side waits for the acknowledge to fall.
