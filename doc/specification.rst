@@ -1633,8 +1633,15 @@ Measured figures
 The testbench runs ``workload`` and ``latency`` print these figures in the
 sign-off bench check on the RTL, where they become ``bench_replay_cycles``,
 ``bench_port_cycles_per_draw`` and ``bench_latency_cycles``. The run
-``one_slice`` prints the replay figure for draws whose 128 changes all fall in
-slice 0. The figures are given in the following table.
+``one_slice`` prints ``one_slice_replay_cycles`` for draws whose 128 changes
+all fall in slice 0, in the worst arrangement: 24 unchanged groups of slices
+1 to 7, then slice 0's eight 16-change groups in a row. It misses its goal,
+because a slice drains four entries a cycle and its hold stops the shared
+broadcast (Exact-count hold and input skid), so the groups behind a run of
+16-change groups to one slice wait. With slice 0's eight groups at random
+places among the 32 the figure is 37.75, and with one at every fourth place
+it is 32.00 (run one-slice-probe). The figures are given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -1661,9 +1668,9 @@ slice 0. The figures are given in the following table.
      - 12
      - ``latency``
    * - ``one_slice_replay_cycles``
-     - none
+     - at most 32
      - 32
-     - 32.38
+     - 48.88
      - ``one_slice``
 
 All twelve runs of the testbench pass on the RTL. The testbench does not
