@@ -174,10 +174,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_SETUP             ?= 1
 export ECO_SETUP_PASSES      ?= 2
 # Parasitics for the repairs, and the margins for their optimism (eco.tcl):
-# setup in ps, slew and load in percent
+# setup in ps, slew and load in percent. The slew margin is the global route
+# stage's, for the same reason (above: at 10% the routed top kept pins over
+# the slew limit)
 export ECO_PARASITICS        ?= global_routing
 export ECO_SETUP_MARGIN      ?= 15
-export ECO_SLEW_MARGIN       ?= 10
+export ECO_SLEW_MARGIN       ?= $(GRT_REPAIR_SLEW_MARGIN)
 # Every signal net routed again after the repairs (eco_route.tcl)
 export ECO_FULL_ROUTE        ?= 1
 # With ECO_FULL_ROUTE = 0, the nets of cells this close (um) beside a new,
