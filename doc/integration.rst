@@ -21,8 +21,9 @@ ports, formats and registers are specified in the Tobago-SDG interface
 document.
 
 The block comes in two revisions with the same netlist. The base revision is
-634.6 × 261.6 µm. The strip revision is 634.6 × 252.22 µm and leaves a strip
-of 9.38 µm along the north edge to the binning unit. The slice routes on M1 to
+634.6 × 261.6 µm. The strip revision is 634.6 × 252.204 µm and leaves a strip
+of 9.396 µm along the north edge to the binning unit, one tenth of the base
+slice's height. The slice routes on M1 to
 M6. The top routes signals up to M7 and carries power on M8 and M9.
 
 Hand-off views
@@ -459,7 +460,7 @@ The strip revision must keep the block's pins as follows:
 * west, east and south pins keep their position and layer, and none lies in
   the strip,
 * north pins (tile and ring inputs) move south with the edge by the difference
-  of the die heights, 9.38 µm, and keep their order and x position,
+  of the die heights and keep their order and x position,
 * slice pins keep their place on each slice's spine edge.
 
 A pin comparison between the revisions must show no difference on the west,

@@ -31,8 +31,8 @@ bucket base, the slice enables and a set of status counters.
 A 32-group record with at most 128 changes replays in 32 cycles, and the
 changes of a group reach the state bus at most 12 cycles after its beat is
 accepted. The design is built in ASAP7 for a core clock of 1.066 GHz and is
-delivered in two revisions. The strip revision gives a strip of 9.0 µm along
-the north edge to the binning unit and keeps the netlist of the base revision.
+delivered in two revisions. The strip revision gives a strip along the north
+edge to the binning unit and keeps the netlist of the base revision.
 The ports, formats and registers are specified in the Tobago-SDG interface
 document.
 
@@ -861,15 +861,15 @@ in the following table.
    * - Die, base (W × H)
      - 634.6 × 261.6 µm
    * - Die, strip (W × H)
-     - 634.6 × 252.22 µm
+     - 634.6 × 252.204 µm
 
 The width follows from W × 0.95 × W / 1.6 = 13,371 µm² and is rounded up to
 0.1 µm. Rows are rounded up, so that snapping never takes the strip slice
 above 48%. The die keeps the spine of 64 µm, the channels of 8 µm and the edge
 margins of 5.1 µm and 5.0 µm, so it is 4 × 150.1 + 3 × 8.0 + 2 × 5.1 =
 634.6 µm wide and 2 × 93.8 + 64.0 + 10.0 = 261.6 µm tall in the base
-revision. The strip revision is one tenth of a slice's height (9.38 µm)
-shorter.
+revision. The strip revision is shorter by one tenth of the base slice's
+snapped height (Strip revision).
 
 The slice's counted area includes its hold repair, which works to a 15 ps
 margin and placed 3,277 hold buffers after the tree. An earlier derivation
@@ -917,8 +917,8 @@ Die
 The die follows from the outline at RTL freeze. It is 4 × 150.1 + 3 × 8.0 µm
 of slice slots and channels, plus 5.1 µm at the west and east edges, 634.6 µm
 in all. Its height is 2 × 93.8 + 64.0 µm plus 5.0 µm at the north and south
-edges, 261.6 µm in the base revision and 2 × 89.11 + 64.0 + 10.0 = 252.22 µm
-in the strip revision. The slices are placed against the spine, so a slice's
+edges, 261.6 µm in the base revision. The strip revision is 252.204 µm tall,
+and its north margin is 4.984 µm. The slices are placed against the spine, so a slice's
 snapped outline (93.960 or 89.370 µm tall) reaches 0.16 or 0.26 µm into the
 margin at the edge away from it. With the origin at the south-west corner, the
 rows lie as follows.
@@ -941,7 +941,7 @@ rows lie as follows.
      - 158.11 to 247.48 µm
    * - North edge
      - 261.6 µm
-     - 252.22 µm
+     - 252.204 µm
 
 Slice floorplan
 ---------------
@@ -1159,15 +1159,15 @@ top-port-hold, not yet the layout of record).
 Strip revision
 --------------
 
-The strip revision takes 9.38 µm, one tenth of a base slice's height, from
-the north of the block. Each slice's slot loses 4.69 µm at the edge away from
+The strip revision takes 9.396 µm, one tenth of the base slice's snapped
+height of 93.960 µm, from the north of the block. Each slice's slot loses 4.69 µm at the edge away from
 the spine, and the snapped slice outline loses 17 rows (4.59 µm). The slice keeps
 its width, its macros and its spine-edge pins. RTL and netlist are the same in
 both revisions, and placement, clock tree and routing are redone.
 
 The following items move in the strip revision:
 
-* the north edge moves 9.38 µm south, and the north pins move with it while
+* the north edge moves south with the strip, and the north pins move with it while
   keeping their order and x position,
 * the spine, with the top's cells, moves 4.69 µm south, and both rows keep
   their spine edges against it, so the north row moves 4.69 µm south and the

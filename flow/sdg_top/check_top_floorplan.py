@@ -333,8 +333,12 @@ def compare(checker, first, second):
     only = sorted(set(pins_a) ^ set(pins_b))
     checker.check(not only, f"same {len(pins_a)} ports" + (f"; on one side only: {only[:8]}" if only else ""))
 
-    # North pins follow the north edge, by the difference of the die heights
+    # North pins follow the north edge, by the difference of the die heights,
+    # which is at least one tenth of the base slice's height as built
     shift = second["height"] - first["height"]
+    if first["revision"] != second["revision"]:
+        checker.check(abs(shift) >= round(floorplan.STRIP * dbu),
+                      f"north edges {abs(shift) / dbu:g} um apart (at least {floorplan.STRIP:g})")
     kept_differ = []
     north_differ = []
     for name in sorted(set(pins_a) & set(pins_b)):

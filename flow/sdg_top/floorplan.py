@@ -18,7 +18,13 @@ CHANNEL      = 8.0
 COLUMNS      = 4
 MARGIN_X     = 5.1
 MARGIN_Y     = 5.0
-DIE          = {"base": (634.6, 261.6), "strip": (634.6, 252.22)}
+DIE          = {"base": (634.6, 261.6), "strip": (634.6, 252.204)}
+
+# The strip revision cedes one tenth of the base slice's height as built
+# (348 rows, 93.960 um), not of its planned 93.8 um, so the north margin is
+# 16 nm narrower than the south one
+BUILT_SLICE_HEIGHT = 93.960
+STRIP        = round(BUILT_SLICE_HEIGHT / 10, 3)
 
 SITE_WIDTH   = 0.054
 ROW_HEIGHT   = 0.270
@@ -56,7 +62,9 @@ def outline(revision):
     """Die, rows of slices, spine and channels of one revision, in um."""
     slice_height = SLICE_HEIGHT[revision]
     die_width = 2 * MARGIN_X + COLUMNS * SLICE_WIDTH + (COLUMNS - 1) * CHANNEL
-    die_height = 2 * MARGIN_Y + 2 * slice_height + SPINE_HEIGHT
+    die_height = 2 * MARGIN_Y + 2 * SLICE_HEIGHT["base"] + SPINE_HEIGHT
+    if revision == "strip":
+        die_height -= STRIP
     if (round(die_width, 3), round(die_height, 3)) != DIE[revision]:
         raise SystemExit(f"outline {die_width} x {die_height} differs from the plan's {DIE[revision]}")
 
