@@ -16,6 +16,7 @@ slice-slew30, top-slew30, clean-base3, strip-slice, strip-top, top-base4 and
 release-1.0 and gather-skew2 are the sign-off runs'; the cell areas of run release-1.0 are
 the sign-off command's ``cell_area_um2``. Runs slice-input-slew and skew-probe built no
 layout: they read those of runs top-base4 and strip-top, and of run release-1.0.
+Run one-slice-probe ran the bench on the RTL alone.
 The rows of run gather-skew are its global-route repair's figures after
 hold repair, before the global routes' update, which broke them (setup
 -6,585.1 ps on the base top); its strip top stopped before the update.
@@ -81,4 +82,5 @@ gather-skew         sdg_top    strip     global rt.  -24.6     -600      -11.4  
 slice-hb1-m35       sdg_slice  strip     GDS         +4.7      0         +5.6       not read                clean       4,441
 gather-skew2        sdg_top    base      GDS         -45.3     -1,403    -26.7      0 (before repair)       clean       8,684
 gather-skew2        sdg_top    strip     GDS         -43.9     -1,082    -16.6      0 (before repair)       clean       8,644
+one-slice-probe     sdg_top    both      bench       not run   not run   not run    not run                 not run     not read
 =================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

@@ -140,7 +140,8 @@ Figures of run release-1.0 unless a cell names another run.
 
 | Target | Limit | Base | Strip |
 |---|---|---|---|
-| Replay cycles per 32-group draw, 128 changes | at most 32 | 32.00 (bench `workload`) | same netlist |
+| Replay cycles per 32-group draw, 128 changes | at most 32 | 32.00 (bench `workload`, changes in every slice) | same netlist |
+| Replay cycles, 128 changes all in slice 0 | at most 32 | **miss**: 48.88 with slice 0's eight 16-change groups in a row after the other 24 (bench `one_slice`), 37.75 with them at random places; 32.00 at every fourth place (run one-slice-probe) | same netlist |
 | Port cycles per draw (headers and buckets included) | stated, about 33.1 | 33.09 (bench `workload`) | same netlist |
 | Latency, AXI beat to last change on the state bus | at most 12 cycles | 12 (bench `latency`) | same netlist |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, slice 29 / 20 (sign-off `mutants`) | same |
