@@ -599,6 +599,11 @@ the current tile's records stream. A tile with a draw count of zero reads
 nothing, and the entries of its last bucket beat past the draw count are
 ignored.
 
+The bucket base is added to a tile's offset when its first bucket burst is
+issued, and the tile keeps that base for its later bursts. The first bucket
+burst is pushed only into an empty AR queue, so it is presented in the next
+cycle and a ``BUCKET_BASE`` write can meet it only in that cycle.
+
 Bucket burst rule
 -----------------
 
@@ -1666,8 +1671,10 @@ slice 0. The figures are given in the following table.
      - 32.38
      - ``one_slice``
 
-All twelve runs of the testbench pass on the RTL. The testbench does not
-check a ``SLICE_ENABLE`` or ``BUCKET_BASE`` write while tiles stream, the
+All twelve runs of the testbench pass on the RTL. Run ``ring`` writes
+``BUCKET_BASE`` while a second tile waits to start its bucket read, once held
+by a full bucket queue and once behind a burst that waits for ``axi_arready``.
+The testbench does not check a ``SLICE_ENABLE`` write while tiles stream, the
 wrap of the 32-bit counters, ``LANES`` = 8, the ``shift`` mode, or unknown
 values, since its simulator has two states.
 

@@ -10,6 +10,7 @@ module sdg_ar_queue (
   input  logic [33:0] push_address,
   input  logic [5:0]  push_length,
   output logic        full,
+  output logic        empty,
 
   // AXI read address
   output logic        axi_arvalid,
@@ -30,11 +31,12 @@ module sdg_ar_queue (
   // --------------------------------------------------------------------------
   // Queue control
   // --------------------------------------------------------------------------
-  // The walker sees only the registered full flag, so axi_arready reaches
+  // The walker sees only the registered full and empty flags, so axi_arready reaches
   // no further than the two entries here.
   assign accepted = axi_arvalid & axi_arready;
   assign out_free = ~out_valid | accepted;
   assign full     = out_valid & spare_valid;
+  assign empty    = ~out_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -78,6 +78,7 @@ module sdg_top (
   logic [33:0]       ar_address;
   logic [5:0]        ar_length;
   logic              ar_full;
+  logic              ar_empty;
 
   logic              beat_valid;
   logic [511:0]      beat_data;
@@ -199,6 +200,7 @@ module sdg_top (
     .ar_address    (ar_address),
     .ar_length     (ar_length),
     .ar_full       (ar_full),
+    .ar_empty      (ar_empty),
     .burst_bucket  (burst_push_bucket),
     .burst_first   (burst_push_first),
     .burst_last    (burst_push_last),
@@ -220,6 +222,7 @@ module sdg_top (
     .push_address (ar_address),
     .push_length  (ar_length),
     .full         (ar_full),
+    .empty        (ar_empty),
     .axi_arvalid  (axi_arvalid),
     .axi_arready  (axi_arready),
     .axi_araddr   (axi_araddr),

@@ -29,6 +29,7 @@ module sdg_walker (
   output logic [33:0] ar_address,
   output logic [5:0]  ar_length,
   input  logic        ar_full,
+  input  logic        ar_empty,
 
   // beat meaning of each request
   output logic        burst_bucket,
@@ -55,7 +56,9 @@ module sdg_walker (
   logic             desc_push;
   logic             desc_pop;
   logic             fetch_active;
-  logic [33:0]      fetch_address;
+  logic [33:0]      fetch_offset;
+  logic [33:0]      tile_base;
+  logic [33:0]      bucket_address;
   logic [13:0]      fetch_beats;
   logic [3:0]       fetch_last_count;
   logic             fetch_first;
@@ -64,6 +67,7 @@ module sdg_walker (
   logic [1:0]       row_first;
   logic [1:0]       row_last;
   logic [1:0][3:0]  row_count;
+  logic             bucket_want;
   logic             bucket_go;
   logic             bucket_two;
   logic             fetch_done;
@@ -147,8 +151,13 @@ module sdg_walker (
   // always have a row to go to and never block the record beats behind.
   assign desc_pop   = ~fetch_active & desc_valid[0];
 
-  assign bucket_go  = fetch_active & ~row_used[reserve_row] & ~ar_full & ~burst_full;
-  assign bucket_two = ~row_used[~reserve_row] & (fetch_beats != 14'd1) & (fetch_address[5:0] != 6'h3f);
+  // A tile's first bucket burst is pushed only into an empty AR queue, so it
+  // is presented in the next cycle with the bucket base of this cycle. In the
+  // spare entry it would keep a base that a ring write may since have changed.
+  assign bucket_want    = fetch_active & ~row_used[reserve_row] & ~burst_full;
+  assign bucket_go      = bucket_want & (fetch_first ? ar_empty : ~ar_full);
+  assign bucket_address = (fetch_first ? bucket_base : tile_base) + fetch_offset;
+  assign bucket_two     = ~row_used[~reserve_row] & (fetch_beats != 14'd1) & (bucket_address[5:0] != 6'h3f);
 
   assign reserve_one_last = fetch_beats == 14'd1;
   assign reserve_two_last = fetch_beats == 14'd2;
@@ -166,14 +175,21 @@ module sdg_walker (
 
   always_ff @(posedge clk) begin
     if (desc_pop) begin
-      fetch_address    <= bucket_base + desc_offset[0];
+      fetch_offset     <= desc_offset[0];
       fetch_beats      <= {1'b0, desc_draws[0][15:3]} + 14'(desc_draws[0][2:0] != 3'd0);
       fetch_last_count <= {desc_draws[0][2:0] == 3'd0, desc_draws[0][2:0]};
       fetch_first      <= 1'b1;
     end else if (bucket_go) begin
-      fetch_address    <= fetch_address + (bucket_two ? 34'd2 : 34'd1);
+      fetch_offset     <= fetch_offset + (bucket_two ? 34'd2 : 34'd1);
       fetch_beats      <= fetch_beats - (bucket_two ? 14'd2 : 14'd1);
       fetch_first      <= 1'b0;
+    end
+  end
+
+  // base of the tile, taken with its first bucket burst
+  always_ff @(posedge clk) begin
+    if (bucket_go && fetch_first) begin
+      tile_base <= bucket_base;
     end
   end
 
@@ -297,7 +313,7 @@ module sdg_walker (
   assign record_length = record_last ? draw_remaining[5:0] : ~draw_address[5:0];
   assign entry_fits    = (entry_groups[9:6] == 4'd0) & (entry_groups[5:0] <= ~entry_record[5:0]);
   assign remaining_cut = draw_remaining + {4'hf, draw_address[5:0]};
-  assign record_go     = draw_valid & ~bucket_go & ~ar_full & ~burst_full;
+  assign record_go     = draw_valid & ~bucket_want & ~ar_full & ~burst_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,7 +345,7 @@ module sdg_walker (
   // Request issue
   // --------------------------------------------------------------------------
   assign ar_push       = bucket_go | record_go;
-  assign ar_address    = bucket_go ? fetch_address : draw_address;
+  assign ar_address    = bucket_go ? bucket_address : draw_address;
   assign ar_length     = bucket_go ? {5'd0, bucket_two} : record_length;
 
   assign burst_bucket  = bucket_go;

@@ -101,6 +101,7 @@ class Case:
         self.segments    = [[]]
         self.draw_id     = 0x100
         self.idle        = True
+        self.waiting     = []
         self.op(OP_CONFIG, a64=window_base)
 
     # script
@@ -220,7 +221,40 @@ class Case:
         return self.record(listed, **options)
 
     def tile(self, entries, bucket_errors=(), cross_4k=False, reserved=0, page_offset=None,
-             bucket_resp=2):
+             bucket_resp=2, waiting=False):
+        """waiting: the script keeps the tile's bucket read from starting until start_waiting."""
+        if waiting:
+            self.op(OP_TILE)
+            self.waiting.append((len(self.script) - 1, entries, self.block.bucket_base))
+            self.idle = False
+            return None
+        assert not self.waiting, "tile behind a tile whose bucket read waits"
+        descriptor = self.bucket(entries, bucket_errors, cross_4k, reserved, page_offset,
+                                 bucket_resp)
+        self.op(OP_TILE, a64=descriptor)
+        results = self.block.run_tile(descriptor)
+        self.segments[-1].extend(results)
+        self.idle = False
+        return results
+
+    def start_waiting(self):
+        """The waiting tiles' bucket reads start, each at the bucket base as it stands now.
+
+        The bucket lies at the base of this point, and the base of the point where
+        the tile was taken would address a line outside the L2 window.
+        """
+        for index, entries, taken_base in self.waiting:
+            descriptor = self.bucket(entries)
+            offset     = descriptor & ((1 << 34) - 1)
+            stale      = (taken_base + 64 * offset - self.window_base) & sdg.ADDRESS_MASK
+            assert taken_base == self.block.bucket_base or stale >= WINDOW_BEATS * 64
+            self.script[index] = (OP_TILE, 0, 0, descriptor, 0)
+            self.segments[-1].extend(self.block.run_tile(descriptor))
+        self.waiting = []
+
+    def bucket(self, entries, bucket_errors=(), cross_4k=False, reserved=0, page_offset=None,
+               bucket_resp=2):
+        """Bucket of `entries` at the current base; returns the tile descriptor."""
         beats  = (len(entries) + 7) // 8
         offset = None
         if beats:
@@ -239,14 +273,10 @@ class Case:
             offset = ((start - self.block.bucket_base) & sdg.ADDRESS_MASK) >> 6
         else:
             offset = self.rng.getrandbits(34)
-        descriptor = sdg.tile_descriptor(len(entries), offset, reserved)
-        self.op(OP_TILE, a64=descriptor)
-        results = self.block.run_tile(descriptor)
-        self.segments[-1].extend(results)
-        self.idle = False
-        return results
+        return sdg.tile_descriptor(len(entries), offset, reserved)
 
     def wait_idle(self):
+        assert not self.waiting, "bucket read never started"
         self.op(OP_WAIT_IDLE, x32=self.tokens())
         self.idle = True
         self.check_plan()
@@ -263,8 +293,11 @@ class Case:
 
     def ring_write(self, address, data, wait=True, busy=False):
         flags = RING_CHECK | (RING_WAIT if wait else 0) | (RING_BUSY if busy else 0)
-        if address == sdg.REG_ENABLE or address in (sdg.REG_BASE_LO, sdg.REG_BASE_HI):
-            assert self.idle, "register that steers traffic written while busy"
+        # a base write may meet only tiles whose bucket reads have started or wait
+        if address == sdg.REG_ENABLE:
+            assert self.idle, "slice enables written while busy"
+        if address in (sdg.REG_BASE_LO, sdg.REG_BASE_HI):
+            assert self.idle or self.waiting, "bucket base written while busy"
         self.op(OP_RING, flags, a64=ring_word(address, data, write=True), b64=data)
         self.block.register_write(address, data)
         if address == sdg.REG_ENABLE:
@@ -1069,7 +1102,50 @@ def case_ring(seed):
         case.op(OP_WAIT, x32=rng.randint(1, 12))
     case.wait_idle()
     case.check_counters()
+
+    bucket_base_writes(case)
     return case
+
+
+def bucket_base_writes(case):
+    """A bucket base write while a second tile waits to start its bucket read.
+
+    The second tile takes the base as it stands when its first bucket burst is
+    presented. Its bucket lies at the new base only, and the old base would
+    address a line outside the L2 window.
+    """
+    rng = case.rng
+
+    def one_group_draws(count):
+        return [case.draw({rng.randrange(sdg.GROUPS): rng.randint(1, 16)}) for _ in range(count)]
+
+    # held in the walker: the first tile's 40 entries fill the bucket queue
+    # and L2 replies take 200 cycles. The walker takes the second descriptor
+    # with the first tile's last bucket burst, about 815 cycles in, and a row
+    # frees for the second bucket about 200 cycles later. The write lands
+    # between the two.
+    case.ring_write(sdg.REG_BASE_HI, 0x00)
+    case.ring_write(sdg.REG_BASE_LO, 0x0000_0040)
+    case.op(OP_L2, x32=200)
+    case.tile(one_group_draws(40))
+    case.tile(one_group_draws(1), waiting=True)
+    case.op(OP_WAIT, x32=900)
+    case.ring_write(sdg.REG_BASE_LO, 0x0100_0040)
+    case.start_waiting()
+    case.wait_idle()
+
+    # held in the AR queue: arready stays low while the first tile's bucket
+    # burst is presented, so the second tile's cannot be
+    case.ring_write(sdg.REG_BASE_HI, 0x91)
+    case.op(OP_L2, x32=(100 << 24) | 16)
+    case.tile(one_group_draws(2))
+    case.tile(one_group_draws(1), waiting=True)
+    case.op(OP_WAIT, x32=40)
+    case.ring_write(sdg.REG_BASE_HI, 0xB9)
+    case.op(OP_L2, x32=16)
+    case.start_waiting()
+    case.wait_idle()
+    case.check_counters()
 
 
 def traffic(case, tiles, draws_per_tile, groups_per_draw=(4, 16)):
