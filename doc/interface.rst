@@ -1000,7 +1000,9 @@ resource.
      - Returned at once as a busy reply and not performed.
    * - Ring access meeting a core reset
      - The access waits and is performed once the core reset has ended, and
-       its reply follows. A write performed before the reset is then cleared
+       its reply follows. A read performed before the reset replies with the
+       value at the edge at which it was performed, even when the reply comes
+       during the reset. A write performed before the reset is then cleared
        by it.
    * - Ring access meeting a ring reset
      - No reply is sent. A write that had reached the core side may or may not

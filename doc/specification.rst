@@ -658,7 +658,10 @@ The ``busy`` flag is the only field that tells a busy reply from the reply of
 a performed write, and the ring master repeats a request that gets a busy
 reply. The ring side raises its request only after it has seen the acknowledge
 low. After a core reset alone, a pending access is performed once the core
-reset has ended. After a ring reset alone, the ring side drops its request and
+reset has ended. The core side performs no access while its domain is in
+reset, so the read data of an access performed before the reset holds until
+the ring side has taken it, and the reply carries the value at that edge.
+After a ring reset alone, the ring side drops its request and
 starts a new one only when the acknowledge is low again. Every register access
 is free of side effects beyond the stored value, so an access performed twice
 across a core reset has the same outcome as one. The word format and the node

@@ -64,6 +64,8 @@ module sdg_ring_crossing (
     end
   end
 
-  assign access = request_core & ~acknowledge;
+  // No access is performed in reset, so the read data holds while the ring side
+  // may still take it on an acknowledge raised before the reset.
+  assign access = request_core & ~acknowledge & rst_core_n;
 
 endmodule

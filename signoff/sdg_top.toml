@@ -124,7 +124,7 @@ reason = "core reset, asserted asynchronously and released through sdg_reset_syn
 scheme = "qualified"
 from   = ["u_registers.read_data"]
 to     = ["u_ring_node.hold_data"]
-reason = "read data held by the core side from the access until the request falls; the ring side takes it on the synchronized acknowledge"
+reason = "read data loaded at an access and held until the next one; no access is performed in core reset, and the next waits for the request to fall and rise again, so the data holds until the ring side has taken it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"

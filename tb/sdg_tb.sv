@@ -294,6 +294,7 @@ module sdg_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
+    .core_rst_n     (rst_core_n),
     .errors         (ring_errors),
     .open_requests  (ring_open),
     .busy_replies   (ring_busy)

@@ -13,6 +13,7 @@ module sdg_tb_ring_driver (
   output logic [46:0]    ring_in_data,
   input  logic           ring_out_valid,
   input  logic [46:0]    ring_out_data,
+  input  logic           core_rst_n,
 
   output int             errors,
   output int             open_requests,
@@ -31,6 +32,7 @@ module sdg_tb_ring_driver (
   localparam int FLAG_EITHER = 1 << 3;
   localparam int FLAG_TIMED  = 1 << 5;
   localparam int FLAG_BUSY   = 1 << 6;
+  localparam int FLAG_BEFORE = 1 << 7;
 
   localparam int PREDICT_NONE  = 0;
   localparam int PREDICT_EXACT = 1;
@@ -39,6 +41,7 @@ module sdg_tb_ring_driver (
   localparam int REPLY_TIMEOUT = 200;
   localparam int RESET_WINDOW  = 16;     // cycles after a ring reset in which a request may be busy
   localparam int REPEAT_LIMIT  = 50;
+  localparam int CORE_LOADED   = 2;      // ring edges after the core reset pin rises
 
   typedef struct {
     int          id;
@@ -70,6 +73,7 @@ module sdg_tb_ring_driver (
   int      injected_id;
   int      finished [int];
   int      released_edges;
+  int      core_released_edges;
   int      predict_kind;
   logic [46:0] predict_word;
 
@@ -92,6 +96,7 @@ module sdg_tb_ring_driver (
     pending_maybe_busy = 1'b0;
     pending_age    = 0;
     released_edges = 0;
+    core_released_edges = 1000;
     busy_replies   = 0;
     ring_released_cycle = -1000;
     predict_kind   = PREDICT_NONE;
@@ -177,6 +182,20 @@ module sdg_tb_ring_driver (
   always @(posedge rst_n) ring_released_cycle = cycle;
 
   // --------------------------------------------------------------------------
+  // Core reset: a reply loaded before the core can have left it
+  // --------------------------------------------------------------------------
+
+  // An access performed after a core reset raises the acknowledge at the third
+  // core edge after the pin rises, and its reply is seen here no earlier than
+  // the fifth ring edge after that. A reply seen while the pin is low, or at the
+  // first two ring edges after it rises, was therefore read before the reset.
+  always @(negedge core_rst_n) core_released_edges = 0;
+
+  function automatic logic read_before_core_reset();
+    return !core_rst_n || core_released_edges < CORE_LOADED;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Driving at the falling edge, only while the node is out of reset
   // --------------------------------------------------------------------------
 
@@ -248,6 +267,14 @@ module sdg_tb_ring_driver (
                                pending.word));
               else if (pending.word[WRITE] && data != pending.word[31:0])
                 fail($sformatf("write reply data %h, expected %h", data, pending.word[31:0]));
+              else if (!pending.word[WRITE] && (pending.flags & FLAG_BEFORE) != 0
+                       && read_before_core_reset()) begin
+                if (data != pending.expected)
+                  fail($sformatf("read of %h gave %h in a core reset, expected %h from before it",
+                                 pending.word[39:32], data, pending.expected));
+                else
+                  $display("read of %h gave %h in a core reset", pending.word[39:32], data);
+              end
               else if (!pending.word[WRITE] && (pending.flags & FLAG_TIMED) != 0) begin
                 timed_address.push_back(pending.word[39:32]);
                 timed_data.push_back(data);
@@ -303,6 +330,7 @@ module sdg_tb_ring_driver (
       end
       released_edges++;
     end
+    if (core_rst_n) core_released_edges++;
   end
 
 endmodule

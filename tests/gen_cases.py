@@ -46,6 +46,7 @@ RING_EITHER    = 1 << 3    # b64[63:32] is also accepted
 RING_INJECTED  = 1 << 4    # return once the word has been sampled
 RING_TIMED     = 1 << 5    # REGISTERS read checked against the lanes sent meanwhile
 RING_BUSY      = 1 << 6    # sent while another request is pending: busy first, then repeated
+RING_BEFORE    = 1 << 7    # a read that replies in a core reset must give b64[31:0]
 
 # reset flags
 RESET_RANDOM   = 1 << 0    # delay is the largest of a random delay
@@ -1122,7 +1123,7 @@ def case_core_reset(seed):
             case.op(OP_RING, RING_CHECK | RING_INJECTED,
                     a64=ring_word(sdg.REG_BASE_LO, value ^ 0x100, write=True), b64=value ^ 0x100)
         else:
-            case.op(OP_RING, RING_CHECK | RING_EITHER | RING_INJECTED,
+            case.op(OP_RING, RING_CHECK | RING_EITHER | RING_INJECTED | RING_BEFORE,
                     a64=ring_word(sdg.REG_BASE_LO), b64=value)
         case.op(OP_CORE_RESET, 0, x32=(16 << 16) | delay)
         case.core_reset_model()
@@ -1131,6 +1132,23 @@ def case_core_reset(seed):
             case.op(OP_RING, RING_WAIT | RING_CHECK | RING_EITHER,
                     a64=ring_word(sdg.REG_BASE_LO), b64=value ^ 0x100)
             case.ring_write(sdg.REG_BASE_LO, 0)
+
+    # reads performed before a core reset whose reply is loaded during it, the reset
+    # starting in each core cycle of the transfer
+    reset_values = sdg.Block(sdg.Memory())
+    for delay in range(0, 24):
+        for address in (sdg.REG_ENABLE, sdg.REG_GROUPS):
+            case.ring_write(sdg.REG_ENABLE, 0xC5)
+            if address == sdg.REG_GROUPS:
+                traffic(case, 1, 2, groups_per_draw=(4, 8))
+                case.wait_idle()
+            before = case.block.register_read(address)
+            after  = reset_values.register_read(address)
+            case.op(OP_RING, RING_CHECK | RING_EITHER | RING_INJECTED | RING_BEFORE,
+                    a64=ring_word(address), b64=(after << 32) | before)
+            case.op(OP_CORE_RESET, 0, x32=(16 << 16) | delay)
+            case.core_reset_model()
+            case.op(OP_WAIT_RING)
 
     # traffic from a clean state
     traffic(case, 2, 6)
