@@ -1681,9 +1681,13 @@ table.
 All twelve runs of the testbench pass on the RTL. Run ``ring`` writes
 ``BUCKET_BASE`` while a second tile waits to start its bucket read, once held
 by a full bucket queue and once behind a burst that waits for ``axi_arready``.
-The testbench does not check a ``SLICE_ENABLE`` write while tiles stream, the
-wrap of the 32-bit counters, ``LANES`` = 8, the ``shift`` mode, or unknown
-values, since its simulator has two states.
+It also writes ``SLICE_ENABLE`` halfway through the record reads of a 40-draw
+tile, about 230 cycles from either end, once to disable one slice and once to
+enable it again, with the next tile taken before the write and after it. The
+tile in flight must keep the old enables and the next tile must use the new
+ones. The testbench does not check the wrap of the 32-bit counters,
+``LANES`` = 8, the ``shift`` mode, or unknown values, since its simulator has
+two states.
 
 Cell counts and LANES
 =====================

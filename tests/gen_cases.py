@@ -102,6 +102,7 @@ class Case:
         self.draw_id     = 0x100
         self.idle        = True
         self.waiting     = []
+        self.later       = []
         self.op(OP_CONFIG, a64=window_base)
 
     # script
@@ -252,6 +253,23 @@ class Case:
             self.segments[-1].extend(self.block.run_tile(descriptor))
         self.waiting = []
 
+    def later_tile(self):
+        """A tile sent at this point of the script whose draws fill_tile makes later.
+
+        The model runs tiles in script order, so a tile that is taken before a
+        SLICE_ENABLE write but replays with the new enables is made after it.
+        """
+        assert not self.waiting, "tile behind a tile whose bucket read waits"
+        self.op(OP_TILE)
+        self.later.append(len(self.script) - 1)
+        self.idle = False
+
+    def fill_tile(self, entries):
+        index      = self.later.pop(0)
+        descriptor = self.bucket(entries)
+        self.script[index] = (OP_TILE, 0, 0, descriptor, 0)
+        self.segments[-1].extend(self.block.run_tile(descriptor))
+
     def bucket(self, entries, bucket_errors=(), cross_4k=False, reserved=0, page_offset=None,
                bucket_resp=2):
         """Bucket of `entries` at the current base; returns the tile descriptor."""
@@ -277,6 +295,7 @@ class Case:
 
     def wait_idle(self):
         assert not self.waiting, "bucket read never started"
+        assert not self.later, "tile without draws"
         self.op(OP_WAIT_IDLE, x32=self.tokens())
         self.idle = True
         self.check_plan()
@@ -291,11 +310,16 @@ class Case:
 
     # ring
 
-    def ring_write(self, address, data, wait=True, busy=False):
+    def ring_write(self, address, data, wait=True, busy=False, in_tile=False):
+        """in_tile: an enable write that lands while the last tile sent streams.
+
+        Every tile sent so far is modelled with the old enables, so the tile in
+        flight must be the last of them, with at most a later_tile behind it.
+        """
         flags = RING_CHECK | (RING_WAIT if wait else 0) | (RING_BUSY if busy else 0)
         # a base write may meet only tiles whose bucket reads have started or wait
         if address == sdg.REG_ENABLE:
-            assert self.idle, "slice enables written while busy"
+            assert self.idle or in_tile, "slice enables written while busy"
         if address in (sdg.REG_BASE_LO, sdg.REG_BASE_HI):
             assert self.idle or self.waiting, "bucket base written while busy"
         self.op(OP_RING, flags, a64=ring_word(address, data, write=True), b64=data)
@@ -1104,6 +1128,7 @@ def case_ring(seed):
     case.check_counters()
 
     bucket_base_writes(case)
+    enable_writes_in_tile(case)
     return case
 
 
@@ -1144,6 +1169,54 @@ def bucket_base_writes(case):
     case.ring_write(sdg.REG_BASE_HI, 0xB9)
     case.op(OP_L2, x32=16)
     case.start_waiting()
+    case.wait_idle()
+    case.check_counters()
+
+
+def enable_writes_in_tile(case):
+    """SLICE_ENABLE written while a tile of 40 draws streams, far from its ends.
+
+    Every draw visits two groups of the slice whose enable changes, with fewer
+    than 16 changes each, so the lanes of each draw show the enables that it
+    had. The tile in flight keeps the old enables. The tile behind, taken before
+    the write or after it, uses the new ones.
+
+    The 40 record reads take about 460 cycles at 13 beats a draw, and the wait
+    before the write starts at the first group beat. The write reaches the core
+    about 230 cycles from either end of them, far more than ring timing can
+    move it.
+    """
+    rng    = case.rng
+    target = 5
+    local  = slice_groups(target, 3, rng)
+    other  = sorted(rng.sample([g for g in range(sdg.GROUPS) if g % sdg.SLICES != target], 12))
+
+    def draws(count):
+        entries = []
+        for _ in range(count):
+            chosen = {g: rng.randint(0, 8) for g in rng.sample(local, 2)}
+            chosen.update({g: rng.randint(0, 4) for g in rng.sample(other, 10)})
+            entries.append(case.draw(chosen))
+        return entries
+
+    # every group visited once
+    case.op(OP_L2, x32=16)
+    case.tile([case.draw(full(local + other))])
+    case.wait_idle()
+
+    # disabled in mid-tile, the next tile taken before the write
+    case.tile(draws(40))
+    case.later_tile()
+    case.op(OP_WAIT_GROUP, x32=200)
+    case.ring_write(sdg.REG_ENABLE, 0xFF & ~(1 << target), in_tile=True)
+    case.fill_tile(draws(12))
+    case.wait_idle()
+
+    # enabled again, the next tile sent after the write
+    case.tile(draws(40))
+    case.op(OP_WAIT_GROUP, x32=200)
+    case.ring_write(sdg.REG_ENABLE, 0xFF, in_tile=True)
+    case.tile(draws(12))
     case.wait_idle()
     case.check_counters()
 
