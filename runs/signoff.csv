@@ -1,26 +1,26 @@
 name,figure,value
 sdg_slice-base,bench_latency_cycles,12
-sdg_slice-base,bench_one_slice_port_cycles_per_draw,33.38
-sdg_slice-base,bench_one_slice_replay_cycles,32.38
+sdg_slice-base,bench_one_slice_port_cycles_per_draw,49.88
+sdg_slice-base,bench_one_slice_replay_cycles,48.88
 sdg_slice-base,bench_port_cycles_per_draw,33.09
 sdg_slice-base,bench_power_window_end_ns,2421.9
 sdg_slice-base,bench_power_window_start_ns,354.6
 sdg_slice-base,bench_replay_cycles,32
-sdg_slice-base,cell_area_um2,4458.3
-sdg_slice-base,core_area_um2,13857.9
-sdg_slice-base,die_area_um2,13857.9
+sdg_slice-base,cell_area_um2,4455.21
+sdg_slice-base,core_area_um2,14100.2
+sdg_slice-base,die_area_um2,14100.2
 sdg_slice-base,excepted_endpoints,0
 sdg_slice-base,exceptions,1
-sdg_slice-base,hold_slack_ns,0.009564
+sdg_slice-base,hold_slack_ns,0.009271
 sdg_slice-base,period_ns,0.938
-sdg_slice-base,power_mw,71.3267
-sdg_slice-base,setup_slack_ns,0.016677
+sdg_slice-base,power_mw,71.315
+sdg_slice-base,setup_slack_ns,0.014083
 sdg_slice-base,synth_cells,26497
 sdg_slice-base,timed_endpoints,23356
-sdg_slice-base,wire_length_um,221500
+sdg_slice-base,wire_length_um,219833
 sdg_slice-strip,bench_latency_cycles,12
-sdg_slice-strip,bench_one_slice_port_cycles_per_draw,33.38
-sdg_slice-strip,bench_one_slice_replay_cycles,32.38
+sdg_slice-strip,bench_one_slice_port_cycles_per_draw,49.88
+sdg_slice-strip,bench_one_slice_replay_cycles,48.88
 sdg_slice-strip,bench_port_cycles_per_draw,33.09
 sdg_slice-strip,bench_power_window_end_ns,2421.9
 sdg_slice-strip,bench_power_window_start_ns,354.6

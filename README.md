@@ -9,134 +9,72 @@ of eight state slices, and the changed registers leave on a four-lane,
 credit-flowed state bus. The block is built in ASAP7 at 1.066 GHz (0.938 ns) as a
 top level `sdg_top` over eight copies of the hardened slice `sdg_slice`, each with
 eight 64x64 two-port SRAMs, in two revisions: `base` and `strip` (the north edge
-cedes 9.38 um to the binning unit).
+cedes 9.396 um, one tenth of the base slice's height, to the binning unit).
 
 ![Top, base revision, routed in run release-1.0: eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_release10_routed.png)
 
-## Release 1.0 and status
+## Status
 
-**Release 1.0 is out, and the block is not signed off.** Release 1.0 is the
-build of commit `7b7dc6a` (RTL, constraints and flow), made by run
-release-1.0: one `make signoff REVISIONS="base strip"` in a clean clone
-with the locked limits beside it, `make handoff` and the sign-off command's
-release bars on that build. The git tag `release-1.0` marks the commit that
-records it. Every figure in this README comes from run release-1.0 unless a
-row names another run; `runs/release-1.0.rst` holds the run's record and
-`signoff/pending` every open item with its figure. Run release-1.0 is the
-last full run (every level of both revisions, the project checks and the
-pin comparison), and the pending rows match it; where run gather-skew2
-(commit `8f55c4d`, both tops from the tree and their sign-off runs, below)
-also misses, its figures follow in the same row, and its other misses
-(one slew pin on the base top, and `record` on both, since its figures
-are not recorded) are in its record. `main` is at a later commit whose
-flow no run has used yet (below).
+**The block is not signed off.** The current RTL, constraints and flow are
+those of commit `7717daa`; later commits change tests and documents only.
+Run repair-layout lays out both revisions of that commit from one netlist
+of each level (`make signoff` in a clean clone, record in
+`runs/repair-layout.rst`). Its slices are signed off. Its tops are not yet
+routed, so the top figures below are still those of run release-1.0 (commit
+`7b7dc6a`, tag `release-1.0`, the previous hand-off), whose RTL lacks the
+repairs of this layout: a queued tile took the old `BUCKET_BASE`, a ring
+read across a core reset could return data loaded in the reset, and the
+strip ceded 9.38 um.
 
 | Level | Base | Strip |
 |---|---|---|
-| `sdg_slice` | **SIGNOFF PASS**, 29 checks; release bars **PASS** | **SIGNOFF PASS**, 29 checks; release bars **PASS**; utilization 48.2% against 48% (level checks) |
-| `sdg_top` | SIGNOFF OPEN, 28 checks passed; open: slack, clocks; release bars FAIL (28 passed; slack, clocks) | SIGNOFF FAIL, 25 checks passed: `ir` and `electrical` failed only on pending rows with nothing under them (the IR drop and slew now pass; the rows are gone since); open: slack, clocks, record; release bars FAIL (27 passed; slack, clocks, record). Its figures were recorded afterwards by a run with `--record` on the same build (27 passed; open: slack, clocks) |
-| Project checks | scan flush, four-state and level checks pass; flat timing fails | scan flush and four-state pass; flat timing and level checks fail |
-| Pin comparison (both revisions, routed) | **pass**: 880 west, east and south pins equal in position and layer, 114 north pins with the same x, layer and order 9.38 um lower, 708 slice pins equal; its self-test fails on a pin moved by one track | |
-| Hand-off views | built: GDS, LEF, Liberty at three corners, routed netlist, SPEF at three corners, SDC of both modes, each level with its manifest | built, the same set |
+| `sdg_slice` (run repair-layout) | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 28 checks; utilization 48.2% against 48% (level checks) |
+| `sdg_top` (run release-1.0) | SIGNOFF OPEN, 28 checks passed; open: slack, clocks | SIGNOFF OPEN on its recorded run, 27 checks passed; open: slack, clocks |
+| Project checks (run release-1.0) | scan flush, four-state and level checks pass; flat timing fails | scan flush and four-state pass; flat timing and level checks fail |
 
+What is missing for sign-off, each a row of `signoff/pending` with its figure
+and cause:
 
-What is missing for sign-off (each a row of `signoff/pending`, with its cause
-where it is known):
+1. Top setup at the slow corner and top hold (`sdg_top:slack`).
+2. Register clock slew at TT and the port registers' clock spread on the
+   lockup latches (`sdg_top:clocks`).
+3. Flat timing across the levels (`flat_timing`).
+4. The strip slice's utilization, 48.2% against 48% (`level_checks-strip`).
+5. The one-slice replay: 48.88 cycles per draw against 32 when a draw's 128
+   changes fall in one slice as eight 16-change groups in a row
+   (`sdg_top:goals:bench_one_slice_replay_cycles`). A slice drains four
+   entries a cycle and its hold stops the shared broadcast.
 
-1. Top setup at the slow corner: base -19.5 ps on 9 endpoints, strip -34.4
-   ps on 48, both the merge queues' read slot into the gather's lane
-   registers (twelve levels with two long wires from the queues to the
-   spine's centre).
-2. Top hold: base -22.5 ps at SS on the chain input `scan_in[13]`, whose
-   first register sits on a gated leaf 82 ps after the port's reference;
-   strip -2.7 ps at FF on 4 endpoints, `tile_desc[2]` into the walker.
-3. Flat timing across the levels: setup -52.8 ps (base) and -58.9 ps
-   (strip) on the parser's data into the slices' inputs, hold -22.5 ps and
-   -2.7 ps. The cause of the setup gap against the top's sign-off is found:
-   the slice view set no transition limit on its inputs and read its
-   constraints at zero transition, so the top drove its wires to the slices
-   unchecked. Flat timing now checks every pin's transition against its
-   Liberty limit, the slices' cells included, and fails on both layouts of
-   run release-1.0: 403 pins at SS on the base top (worst 644.1 ps) and 366
-   on the strip top (worst 698.5 ps), all behind slice inputs. Since release
-   1.0 the views limit their inputs' transition (below); no top has been
-   built on them yet (run slice-input-slew).
-4. Register clock slew at TT against 60 ps: base 5 pins at up to 70.3 ps,
-   strip 6 pins at up to 130.4 ps, registers at the end of long leaf wires;
-   the port registers' spread against 46.9 ps on one lockup latch, base
-   57.3 ps, strip 88.4 ps.
-5. The strip slice's utilization, 48.2% against 48%: its hold repair places
-   3,857 BUFx2 at the tree against the base slice's 3,045. A trial with
-   HB1xp67 alone gave 47.7% but one fanout net 5.6 ps over the slew limit
-   (run slice-hold-hb1); with a 35% slew margin as well, that net passed
-   the flow's report but failed sign-off at the fast corner, 327.6 ps
-   against 320 ps on 23 pins (run slice-hb1-m35).
-6. The ECO stage's incremental route (`ECO_FULL_ROUTE = 0`) is not yet
-   tried.
+Weaknesses found and not mended:
 
+- The strip slice is 17 rows (4.59 um, 4.9%) shorter than the base slice,
+  against 5% in the requirements. Its slot in the top is 5% shorter (93.8
+  to 89.11 um); the rows snap up so that the slice stays under 48%.
+- Two tests depend on the RTL's timing rather than on the documents alone:
+  run `ring` writes `BUCKET_BASE` about 100 cycles after the walker takes
+  the held tile and about 106 cycles before its first bucket burst, and run
+  `core_reset` relies on the ring clock's phase and its delay sweep to place
+  a core reset inside a read's window.
+- The ring node loads its request register from a request word during a
+  ring reset. The word is dropped and no fault is visible at the ports.
+- The top's ECO stage (`make top-eco`: `flow/sdg_top/eco.tcl`,
+  `eco_route.tcl`, `eco_route.sh`) is not part of this layout and is outside
+  `make signoff` and CI. It runs at commit `7717daa` on a routed top, and
+  its incremental route (`ECO_FULL_ROUTE = 0`) has not been tried.
 
-### After release 1.0
-
-Release 1.0 and its figures above stand as the block's figures of record.
-Since then `main` changed the flow, and these runs used the changes
-(records in `runs/`):
-
-| Change on `main` | Commit | Run |
-|---|---|---|
-| Slice views: a 150 ps transition limit on every data input, setup read at it, hold at zero transition (specification, Clocking) | `a2b9f61` | gather-skew, gather-skew2 |
-| Top: the gather's lane gate balanced to 25 ps after the registers' mean; registers over 40 um from their leaf moved to the nearest leaf of their tree; input ports' loads repaired to 25 ps over the hold margin | `98ae9f9` | gather-skew, gather-skew2 |
-| Top: the AXI ports keep the plain hold margin | `8f55c4d` | gather-skew2 |
-| Top: the ports' hold repair takes each load behind a buffer on the port's net | `5ea8911` | none yet |
-
-- Run gather-skew (`make signoff` of both revisions on the slices of run
-  release-1.0) was stopped at global route. With the views' limit the
-  top's placement buffered 180 nets to the slices' inputs (31 before), and
-  the top's netlist stayed the same file. The extra hold margin on the AXI
-  read data put 4,223 hold cells at the spine's west end (1,831 in run
-  release-1.0), and the global routes' update then broke the base top's
-  timing (setup -6,585.1 ps on detoured read-data nets).
-- Run gather-skew2 repeats it from the tree without the extra margin on the
-  AXI ports (commit `8f55c4d`). Both tops routed clean. The base top's
-  sign-off run: SIGNOFF FAIL, 26 checks passed; against run release-1.0
-  the register clock slew at TT now passes (45.3 ps at most, 70.3 ps on 5
-  pins before) and `scan_in[13]` is off the hold list, but setup is
-  -45.3 ps (the parser's data into the slices, which the views now judge
-  at the 150 ps transition; -52.8 ps flat before) and -37.9 ps into the
-  gather (-19.5 ps before), hold is -26.7 ps at FF on the finder's bitmap
-  registers behind the AXI read data, the lockup latches' spread is
-  88.9 ps, one pin is at 321.2 ps of slew, and `record` fails since the
-  figures moved. The bitmap's hold miss comes from a placement buffer
-  that the ports' hold repair did not look through (commit `5ea8911`, not
-  yet run). The strip top's sign-off run: SIGNOFF FAIL, 27 checks
-  passed, failed only on `record` (its cell area moved); open: setup
-  -43.9 ps (the parser into the slices), hold -16.6 ps at FF (the bitmap
-  registers), register clock slew 69.2 ps on one pin (130.4 ps on six
-  before) and one lockup latch 101.4 ps off the port registers' mean. The
-  gather's paths are no longer among its five worst. On the base revision
-  the project checks ran in part: scan flush and four-state pass, and
-  flat timing fails at -42.9 ps setup and -26.7 ps hold, within 2.4 ps of
-  the top's sign-off, with no pin inside the slices over its transition
-  limit (403 in run release-1.0): the views' limit closed the gap between
-  the levels. The base's level checks pass; the strip's project checks
-  were stopped at the session's close, and the pin comparison of this
-  build was not run.
-  Release 1.0 stays the build of record.
-- Run slice-hb1-m35, a trial of the strip slice with HB1xp67 as its hold
-  cell and a 35% slew margin, met the 48% utilization (47.7%), but its
-  sign-off failed on 23 pins of one 93-load net at the fast corner
-  (327.6 ps against 320 ps). The slice's flow is unchanged.
-
-The RTL is frozen at commit `b385670` (the slice's RTL unchanged since
-`29698e1`); both revisions use one netlist of each level, synthesized once in
-run release-1.0. The outline of RTL freeze (slice 150.066 x 93.960 um base,
-150.066 x 89.370 um strip; die 634.6 x 261.6 um and 634.6 x 252.22 um) is
-derived in the specification (Floorplan, Outline at RTL freeze). The locked
-limits give the top twice its synthesized logic (80,000 cells) and each
-level a goal on its die area, which both levels meet.
+The RTL of both levels is frozen at commit `7717daa` (the slice's RTL
+unchanged since `29698e1`). The outline of RTL freeze (slice 150.066 x
+93.960 um base, 150.066 x 89.370 um strip; die 634.6 x 261.6 um and 634.6 x
+252.204 um) is derived in the specification (Floorplan, Outline at RTL
+freeze). The locked limits give the top twice its synthesized logic (80,000
+cells) and each level a goal on its die area, which both levels meet.
 
 ## Targets and measured figures
 
-Figures of run release-1.0 unless a cell names another run.
+Bench, coverage and mutant figures are the sign-off command's on the RTL of
+commit `7717daa`, slice figures those of run repair-layout (the same as run
+release-1.0's), and top figures those of run release-1.0, unless a cell names
+another run.
 
 | Target | Limit | Base | Strip |
 |---|---|---|---|
