@@ -118,14 +118,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the slice flow through placement with its placed-report gate and
 floorplan check, the checks' own failure on bad inputs, the placed slice's
 views, and `signoff run --early` on the placed slice and on the top's
-synthesized netlist. A dry run in a clean clone with an empty HOME
-passed 10 of 10 in 16 min 51 s (commit `c440d39` with the view change of
-the commit after release 1.0 merged, while run release-1.0's top sign-off
-shared the machine), and commit `a2b9f61` passed 10 of 10 in 15 min 14 s. Commit `98ae9f9`
-passed 10 of 10 in 30 min 47 s beside run gather-skew's top placements;
-after it only the top's route-stage scripts (which the test command does
-not run), records and documents changed. Commit `f7c748f` passed 10 of
-10 in 25 min 24 s beside run gather-skew2's sign-off runs.
+synthesized netlist. A dry run in a clean clone with an empty HOME passed
+10 of 10 in 51 min 30 s at commit `c86af78`, at low priority beside run
+repair-layout's slice routes and top placements (25 min 24 s at commit
+`f7c748f` beside two top sign-off runs).
 
 Every result, from a clean checkout:
 
