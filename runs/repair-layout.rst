@@ -88,7 +88,7 @@ Clock tree and global route
 ====================================  =========================================  =========================================
 Step                                  base                                       strip
 ====================================  =========================================  =========================================
-port_hold after the tree              576 ports, 1,736 loads, 2,450 delay cells  see below
+port_hold after the tree              576 ports, 1,736 loads, 2,450 delay cells  578 ports, 2,169 loads, 2,988 delay cells
 global route overflow                 0                                          0
 before repair                         setup -94.7 ps (TNS -4.1 ns), hold         setup -58.0 ps (TNS -1.4 ns), hold
                                       -10.3 ps, 295 slew                         -20.4 ps, 217 slew
