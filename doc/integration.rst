@@ -92,10 +92,8 @@ sign-off report or extraction of either level, is missing, and the message
 names the missing file. It also stops when a routed database, a GDS or one of
 the slice's views differs from the file that the revision's sign-off run read
 (``scripts/handoff_manifest.py``). Each step runs again only when the content
-of its inputs changes. In run release-1.0, ``make handoff REVISIONS="base
-strip"`` built both revisions' views in 22 min at 3 threads, beside the
-strip top's release bars; a second ``make handoff`` took 11 s on the base
-revision before.
+of its inputs changes. In run repair-layout, ``make handoff REVISIONS="base
+strip"`` built both revisions' views in 12 min.
 
 Constraints
 -----------
@@ -136,23 +134,23 @@ those of the project's run table. The sha256 is that of the routed database
      - Routed database, sha256
    * - base
      - ``sdg_slice``
-     - run release-1.0 (the same file as runs clean-base3 and slice-slew30)
+     - run repair-layout (the same file as runs clean-base3 and release-1.0)
      - ``fb9eff8a1ade43ed912d96814640de618f87cbe86ab911db22d9db00fc2a6229``
    * - base
      - ``sdg_top``
-     - run release-1.0 (the sign-off figures of run top-base4)
-     - ``a1c538ab37d256fc4e2da901a4ac4998231b0cd39bbda15b0f89244bc1dbb998``
+     - run repair-layout
+     - ``cf12cc2389f61a8809066b7c417dabd4ab7bf200395f0d36c525ef7c3318ec21``
    * - strip
      - ``sdg_slice``
-     - run release-1.0 (the sign-off figures of run strip-slice)
+     - run repair-layout (the same file as run release-1.0)
      - ``7e787b75ce9aa48717b0c32218eb10dfdd24e3d9e24538b79d9dfcc3d5db19d8``
    * - strip
      - ``sdg_top``
-     - run release-1.0
-     - ``d05dd067c254b9d37b330273ae31c2dbbb508b214096ff0cd8f66daf0d455b4f``
+     - run repair-layout
+     - ``7b8d641b62f8791ad9cf8103acae6a150f77022b60335e2a003f978365819f19``
 
 The SPEF views, and the extraction that the top's models and the SDC views
-read, come from the sign-off runs of run release-1.0 (``build/signoff/sdg_slice-base``,
+read, come from the sign-off runs of run repair-layout (``build/signoff/sdg_slice-base``,
 ``build/signoff/sdg_top-base``, ``build/signoff/sdg_slice-strip`` and
 ``build/signoff/sdg_top-strip``), whose reports hold the same database
 sha256. ``make handoff REVISIONS="base strip"`` built both revisions' views
@@ -174,12 +172,11 @@ The following figures in the views are estimates.
   tree path arc. Its value is the mean clock arrival at the level's own
   registers at that corner, one figure without slew or load dependence. The
   top's clock tree was balanced against the slice's figure, and in run
-  release-1.0 the slices' registers arrive at most 19.0 ps before the top's
-  registers' mean at the slow corner and 7.3 ps before it at the fast corner
-  on the base top, and at most 25.2 and 27.0 ps after it on the strip top
-  (level checks; run clean-base3: 22.2 to 24.0 ps after it at the fast
-  corner for slices 0 to 3). The values in the models of run release-1.0
-  are given in the following table.
+  repair-layout the slices' registers arrive at most 11.4 ps before the
+  top's registers' mean at the slow corner and 11.3 ps after it at the fast
+  corner on the base top, and at most 7.9 ps before and 11.9 ps after it on
+  the strip top (level checks). The values in the models of run
+  repair-layout are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -200,15 +197,15 @@ The following figures in the views are estimates.
    * - base
      - ``sdg_top``
      - ``clk_core``
-     - 513.48
-     - 404.30
-     - 346.88
+     - 507.05
+     - 400.92
+     - 345.26
    * - base
      - ``sdg_top``
      - ``clk_ring``
-     - 169.35
-     - 143.48
-     - 130.65
+     - 164.04
+     - 138.11
+     - 124.89
    * - strip
      - ``sdg_slice``
      - ``clk_core``
@@ -218,27 +215,22 @@ The following figures in the views are estimates.
    * - strip
      - ``sdg_top``
      - ``clk_core``
-     - 495.83
-     - 387.64
-     - 330.50
+     - 527.46
+     - 414.32
+     - 354.51
    * - strip
      - ``sdg_top``
      - ``clk_ring``
-     - 156.02
-     - 131.01
-     - 118.23
+     - 164.42
+     - 138.72
+     - 125.64
 
-* The models' setup and hold constraints at the data inputs are scalars,
-  read at zero transition at the pin, and the release 1.0 models set no
-  transition limit on those inputs. A driver with a slow transition makes
-  the cells behind the pin slower than the model says: on the routed strip
-  top the parser's ``grp_data[303]`` reached slice 7 at a 379 ps transition,
-  where the top's sign-off read -21.7 ps and flat timing -101.1 ps (run
-  strip-top). Drive the models' inputs at transitions well under the cells'
-  320 ps limit, or time the block flat. Since release 1.0 the flow writes
-  each model with a 150 ps limit on every data input, its setup constraints
-  read at that transition and its hold constraints at zero transition
-  (specification, Clocking); no release carries those models yet.
+* The slice models' hold constraints at the data inputs are scalars read at
+  zero transition at the pin, and their setup constraints are read at a
+  150 ps transition, which each model sets as the limit on every data input
+  (specification, Clocking). A driver slower than that makes the cells
+  behind the pin slower than the model says, so drive the inputs within the
+  limit or time the block flat.
 
 The slice's models read the flow's extraction of the routed slice
 (``6_final.spef``), which is a different file from the sign-off's extraction
@@ -474,9 +466,8 @@ and layer and in the same order, lower by the strip with the north edge::
   PASS 114 north pins keep x and layer, -9.396 um with the north edge
   PASS north pin order equal (114 pins)
 
-On the routed tops and slices of runs top-base4, strip-top, clean-base3 and
-strip-slice, ``make pin-compare`` gives the same result and adds the slices'
-708 pins, equal in layer and shape from the spine edge; it is seen to fail on
+On the routed tops and slices of run repair-layout, ``make pin-compare``
+gives the same result and adds the slices' 708 pins, equal in layer and shape from the spine edge; it is seen to fail on
 a pin moved by one track (``make pin-compare-self-test``).
 
 Scan
@@ -563,9 +554,9 @@ eight slices (run clean-base3). The 64 SRAMs draw 128 mW at full load.
 Sign-off status
 ===============
 
-The block is not signed off. Release 1.0 is the build of commit ``7b7dc6a``
-made by run release-1.0, and its views are those listed above. The verdict
-of each level and revision is given in the following table.
+The block is not signed off. Its views are those of run repair-layout, the
+layout of commit ``7717daa``, listed above. The verdict of each level and
+revision is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -574,44 +565,44 @@ of each level and revision is given in the following table.
    * - Level
      - Revision
      - Verdict
-     - Run release-1.0 and open items
+     - Run repair-layout and open items
    * - ``sdg_slice``
      - base
-     - SIGNOFF PASS; release bars PASS
-     - 29 checks passed, none pending: setup +14.1 ps (SS), hold +9.3 ps
+     - SIGNOFF PASS
+     - 28 checks passed, none pending: setup +14.1 ps (SS), hold +9.3 ps
        (FF), IR drop 0.49%
    * - ``sdg_top``
      - base
-     - not signed off (SIGNOFF OPEN); release bars FAIL (slack, clocks)
-     - 28 checks passed. Open: setup -19.5 ps at SS on 9 endpoints (the
-       merge queues into the gather), hold -22.5 ps at SS on the chain
-       input ``scan_in[13]``, 5 register clock pins at up to 70.3 ps
-       against 60 ps at TT, one lockup latch 57.3 ps off the port
-       registers' mean against 46.9 ps. IR drop 2.31%.
+     - not signed off (SIGNOFF FAIL)
+     - 26 checks passed. Failed or open: setup -46.8 ps at SS on 55
+       endpoints (the merge queues into the gather), hold -5.0 ps at FF on
+       10 scan inputs in both modes, one register clock pin at 152.4 ps
+       against 60 ps at TT, one lockup latch 91.9 ps off the port
+       registers' mean against 46.9 ps, and the one-slice replay goal.
+       IR drop 2.31%.
    * - ``sdg_slice``
      - strip
-     - SIGNOFF PASS; release bars PASS
-     - 29 checks passed: setup +17.2 ps (SS), hold +8.2 ps (FF), IR drop
+     - SIGNOFF PASS
+     - 28 checks passed: setup +17.2 ps (SS), hold +8.2 ps (FF), IR drop
        0.43%. Its utilization, 48.2%, is over the 48% limit (level checks).
    * - ``sdg_top``
      - strip
-     - not signed off (SIGNOFF FAIL); release bars FAIL (slack, clocks, record)
-     - 25 checks passed. ``ir`` and ``electrical`` failed only on pending
-       rows with nothing under them: the IR drop (2.37%) and the slew now
-       pass. Open: setup -34.4 ps at SS on 48 endpoints (the merge queues
-       into the gather), hold -2.7 ps at FF on 4, 6 register clock pins at
-       up to 130.4 ps, one lockup latch 88.4 ps off the port registers'
-       mean. Its figures were not yet recorded at its sign-off run; a run with
-       ``--record`` on the same build wrote them afterwards.
+     - not signed off (SIGNOFF FAIL)
+     - 25 checks passed. Failed or open: setup -37.6 ps at SS on 30
+       endpoints (the merge queues into the gather), hold -7.4 ps at FF on
+       6 scan inputs in both modes, one lockup latch 89.0 ps off the port
+       registers' mean, 3 pins of ``test_mode`` at 336.8 ps against
+       320 ps, and the one-slice replay goal. IR drop 2.37%.
 
-The project's own checks on run release-1.0: the scan flush and the
-four-state simulation pass on both revisions; the level checks pass on the
-base revision and fail on the strip slice's utilization; flat timing fails
-on both, base -52.8 ps of setup at the slow corner and -22.5 ps of hold,
-strip -58.9 ps and -2.7 ps, the worst setup on the parser's data into the
-slices' inputs, which the top drives at transitions over the slice's first
-cells' limits (Port budgets). The pin comparison of the two routed tops and
-slices passes: 880 west, east and south pins equal in position and layer,
-114 north pins with the same x, layer and order 9.38 um lower, 708 slice
-pins equal from the spine edge. The views of both revisions are therefore
-made from routed databases that are not signed off.
+The project's own checks on run repair-layout: the scan flush passes on
+both revisions. The four-state simulation passes on the RTL and fails on
+both netlists, with 5 unknown ``axi_araddr`` fields at the first bucket
+bursts after reset. The level checks pass on the base revision and fail on
+the strip slice's utilization. Flat timing fails on both, base -46.8 ps of
+setup at the slow corner and -8.0 ps of hold at the fast corner, strip
+-37.6 ps and -7.4 ps with the 3 slew pins of ``test_mode``. The pin
+comparison of the two routed tops and slices passes: 880 west, east and
+south pins equal in position and layer, 114 north pins with the same x,
+layer and order 9.396 um lower, 708 slice pins equal from the spine edge.
+The views of both revisions are therefore made from routed databases that
+are not signed off.

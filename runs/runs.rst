@@ -13,7 +13,7 @@ its pass n, and "left" those at a stopped route. Runs top-trunk, top-trunk-eco a
 TNS and hold are the flow's final report, as are those of the top in run
 clean-base; its slice row is the sign-off run's. The rows of runs clean-base2,
 slice-slew30, top-slew30, clean-base3, strip-slice, strip-top, top-base4 and
-release-1.0 and gather-skew2 are the sign-off runs'; the cell areas of run release-1.0 are
+release-1.0, gather-skew2 and repair-layout are the sign-off runs'; the cell areas of run release-1.0 are
 the sign-off command's ``cell_area_um2``. Runs slice-input-slew and skew-probe built no
 layout: they read those of runs top-base4 and strip-top, and of run release-1.0.
 Run one-slice-probe ran the bench on the RTL alone.
@@ -83,4 +83,8 @@ slice-hb1-m35       sdg_slice  strip     GDS         +4.7      0         +5.6   
 gather-skew2        sdg_top    base      GDS         -45.3     -1,403    -26.7      0 (before repair)       clean       8,684
 gather-skew2        sdg_top    strip     GDS         -43.9     -1,082    -16.6      0 (before repair)       clean       8,644
 one-slice-probe     sdg_top    both      bench       not run   not run   not run    not run                 not run     not read
+repair-layout       sdg_slice  base      GDS         +14.1     0         +9.3       0                       clean       4,455
+repair-layout       sdg_slice  strip     GDS         +17.2     0         +8.2       0                       clean       4,500
+repair-layout       sdg_top    base      GDS         -46.8     -734      -5.0       0 (before repair)       clean       8,935
+repair-layout       sdg_top    strip     GDS         -37.6     -340      -7.4       0 (before repair)       clean       8,660
 =================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

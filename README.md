@@ -11,39 +11,52 @@ top level `sdg_top` over eight copies of the hardened slice `sdg_slice`, each wi
 eight 64x64 two-port SRAMs, in two revisions: `base` and `strip` (the north edge
 cedes 9.396 um, one tenth of the base slice's height, to the binning unit).
 
-![Top, base revision, routed in run release-1.0: eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_release10_routed.png)
+![Top, base revision, routed in run repair-layout: eight slices in two rows, the top's cells on the spine](runs/images/sdg_top_base_repair_routed.png)
 
 ## Status
 
-**The block is not signed off.** The current RTL, constraints and flow are
-those of commit `7717daa`; later commits change tests and documents only.
-Run repair-layout lays out both revisions of that commit from one netlist
-of each level (`make signoff` in a clean clone, record in
-`runs/repair-layout.rst`). Its slices are signed off. Its tops are not yet
-routed, so the top figures below are still those of run release-1.0 (commit
-`7b7dc6a`, tag `release-1.0`, the previous hand-off), whose RTL lacks the
-repairs of this layout: a queued tile took the old `BUCKET_BASE`, a ring
-read across a core reset could return data loaded in the reset, and the
-strip ceded 9.38 um.
+**The block is not signed off.** The RTL, constraints and flow are those of
+commit `7717daa`; later commits change tests, documents and records only.
+Run repair-layout is the build of record: `make signoff`'s phases for both
+revisions in a clean clone of that commit, one netlist of each level, then
+the project's checks, the pin comparison and `make handoff` (record in
+`runs/repair-layout.rst`, figures below from it unless a row names another
+run). Release 1.0 (tag `release-1.0`, commit `7b7dc6a`) was the previous
+hand-off; this layout replaces it.
 
 | Level | Base | Strip |
 |---|---|---|
-| `sdg_slice` (run repair-layout) | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 28 checks; utilization 48.2% against 48% (level checks) |
-| `sdg_top` (run release-1.0) | SIGNOFF OPEN, 28 checks passed; open: slack, clocks | SIGNOFF OPEN on its recorded run, 27 checks passed; open: slack, clocks |
-| Project checks (run release-1.0) | scan flush, four-state and level checks pass; flat timing fails | scan flush and four-state pass; flat timing and level checks fail |
+| `sdg_slice` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 28 checks |
+| `sdg_top` | SIGNOFF FAIL, 26 checks passed; failed: slack, clocks; open: goals | SIGNOFF FAIL, 25 checks passed; failed: slack, clocks, electrical; open: goals |
+| Project checks | scan flush and level checks pass; four-state (netlist) and flat timing fail | scan flush passes; four-state (netlist), flat timing and level checks fail |
+| Pin comparison (routed tops and slices) | **pass**: 880 west, east and south pins equal in position and layer, 114 north pins with the same x, layer and order 9.396 um lower, north edges 9.396 um apart, 708 slice pins equal; its self-test fails on a pin moved by one track | |
+| Hand-off views | built: GDS, LEF, Liberty at three corners, routed netlist, SPEF at three corners, SDC of both modes, each level with its manifest | the same set |
 
-What is missing for sign-off, each a row of `signoff/pending` with its figure
-and cause:
+The tops' runs failed rather than stayed open because the pending rows of
+that time did not cover hold in the shift mode, the base top's register
+clock slew or the strip top's slew on `test_mode`; `signoff/pending` now
+lists each of them, narrowed to its items. Every miss, with its figure and
+cause where it is known, is a row there:
 
-1. Top setup at the slow corner and top hold (`sdg_top:slack`).
-2. Register clock slew at TT and the port registers' clock spread on the
-   lockup latches (`sdg_top:clocks`).
-3. Flat timing across the levels (`flat_timing`).
-4. The strip slice's utilization, 48.2% against 48% (`level_checks-strip`).
-5. The one-slice replay: 48.88 cycles per draw against 32 when a draw's 128
-   changes fall in one slice as eight 16-change groups in a row
-   (`sdg_top:goals:bench_one_slice_replay_cycles`). A slice drains four
-   entries a cycle and its hold stops the shared broadcast.
+1. Top setup at the slow corner: base -46.8 ps on 55 endpoints, strip
+   -37.6 ps on 30, the merge queues' read slot and head into the gather's
+   lane registers.
+2. Top hold at the fast corner in both modes: base -5.0 ps on 10 endpoints,
+   strip -7.4 ps on 6, scan stitch hops into the merge queues' registers.
+3. Register clock slew at TT on the base top, 152.4 ps on one pin
+   (`u_walker.desc_draws[23]`), and the port registers' clock spread on the
+   lockup latches, base 91.9 ps and strip 89.0 ps against 46.9 ps.
+4. Slew on the strip top: 3 pins of `test_mode` at 336.8 ps against 320 ps.
+5. Flat timing across the levels: base setup -46.8 ps and hold -8.0 ps,
+   strip -37.6 ps and -7.4 ps with the same 3 slew pins.
+6. The four-state run of the netlists: 5 unknown `axi_araddr` fields at the
+   first bucket bursts after reset, on both revisions (the RTL run passes).
+   The walker's registers without a reset, the tile's bucket offset among
+   them, carry the unknown; the path is not yet traced.
+7. The strip slice's utilization, 48.2% against 48%.
+8. The one-slice replay: 48.88 cycles per draw against 32 when a draw's 128
+   changes fall in one slice as eight 16-change groups in a row. A slice
+   drains four entries a cycle and its hold stops the shared broadcast.
 
 Weaknesses found and not mended:
 
@@ -59,8 +72,8 @@ Weaknesses found and not mended:
   ring reset. The word is dropped and no fault is visible at the ports.
 - The top's ECO stage (`make top-eco`: `flow/sdg_top/eco.tcl`,
   `eco_route.tcl`, `eco_route.sh`) is not part of this layout and is outside
-  `make signoff` and CI. It runs at commit `7717daa` on a routed top, and
-  its incremental route (`ECO_FULL_ROUTE = 0`) has not been tried.
+  `make signoff` and CI. It runs at commit `7717daa` on a routed top; its
+  incremental route (`ECO_FULL_ROUTE = 0`) has not been tried.
 
 The RTL of both levels is frozen at commit `7717daa` (the slice's RTL
 unchanged since `29698e1`). The outline of RTL freeze (slice 150.066 x
@@ -72,9 +85,8 @@ cells) and each level a goal on its die area, which both levels meet.
 ## Targets and measured figures
 
 Bench, coverage and mutant figures are the sign-off command's on the RTL of
-commit `7717daa`, slice figures those of run repair-layout (the same as run
-release-1.0's), and top figures those of run release-1.0, unless a cell names
-another run.
+commit `7717daa` and later (tests only), and the rest are run
+repair-layout's, unless a cell names another run.
 
 | Target | Limit | Base | Strip |
 |---|---|---|---|
@@ -82,30 +94,28 @@ another run.
 | Replay cycles, 128 changes all in slice 0 | at most 32 | **miss**: 48.88 with slice 0's eight 16-change groups in a row after the other 24 (bench `one_slice`), 37.75 with them at random places; 32.00 at every fourth place (run one-slice-probe) | same netlist |
 | Port cycles per draw (headers and buckets included) | stated, about 33.1 | 33.09 (bench `workload`) | same netlist |
 | Latency, AXI beat to last change on the state bus | at most 12 cycles | 12 (bench `latency`) | same netlist |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, slice 29 / 20 (sign-off `mutants`) | same |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20 (commit `c86af78`), slice 29 / 20 | same |
 | Coverage, lines / branches | 90% / 90% | top 99.9% / 99.4%, slice 100% / 100% | same |
 | Slice setup / hold, worst corner | 0 ps | +14.1 / +9.3 ps | +17.2 / +8.2 ps |
 | Slice static IR drop | 0.5% | 0.49% | 0.43% |
 | Slice power, workload | stated | 71.3 mW | 71.5 mW |
 | Slice utilization | 48% after the strip | 45.5% | **48.2%** |
-| Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 30,983 routed | same netlist, 31,712 routed |
+| Slice cells (plan 25,000) | 1.5 x 50,000 | 26,497 synthesized, 30,983 routed | same netlist |
 | Slice die area | at most 14,101 um² | 14,100 um² (150.066 x 93.960 um) | 13,411 um² |
-| Top sign-off checks | SIGNOFF PASS | OPEN: 28 passed, slack and clocks open | FAIL: 25 passed; `ir` and `electrical` failed on stale pending rows; slack, clocks and record open |
-| Top setup / hold, sign-off extraction | 0 ps | -19.5 ps (SS) / -22.5 ps (SS) | -34.4 ps (SS) / -2.7 ps (FF) |
-| Top slew | 320 ps | 0 pins over | 0 pins over (3 at 377.9 ps in run strip-top) |
-| Top register clock slew, TT | 60 ps | 70.3 ps on 5 pins | 130.4 ps on 6 pins |
-| Top port registers' clock spread | 46.9 ps | 57.3 ps, one lockup latch | 88.4 ps, one lockup latch |
-| Top static IR drop | 2.5% | 2.31% | 2.37% (16.26% in run strip-top, before the rows' halo) |
-| Top power, workload | stated | 599.4 mW | 600.5 mW |
-| Top detailed route | no violations | 0 after eight passes | 0 after seven passes |
-| Top's own cells (plan 34,000) | at most 80,000 | 40,508 synthesized, 37,857 at sign-off (buffers and ties aside) | same netlist, 37,857 |
-| Top die area | at most 166,012 um² | 166,011 um² | 160,059 um² |
-| SLVT share | at most 25% | top 12.1%, slice 12.9% | top 12.1%, slice 12.5% |
-| Slices' clock against the top's registers | within 46.9 ps | worst -19.0 ps slow (u_slice0), -7.3 ps fast (u_slice6) | worst +25.2 ps slow, +27.0 ps fast (u_slice4) |
-| Scan flush | every chain | slice 4 chains, top 17 chains with 53,794 flops, pass | pass |
-| Four-state after reset | no unknown control output | pass | pass |
-| Flat timing, both modes | 0 ps | setup -52.8 ps, hold -22.5 ps | setup -58.9 ps, hold -2.7 ps |
-| Flat pin transitions | Liberty limits | 403 pins over at SS and 291 at FF, all inside the slices behind their inputs, worst 644.1 ps | 366 pins over at SS, all inside the slices behind their inputs, worst 698.5 ps |
+| Top setup / hold, sign-off extraction | 0 ps | **-46.8 ps** (SS) / **-5.0 ps** (FF) | **-37.6 ps** (SS) / **-7.4 ps** (FF) |
+| Top slew | 320 ps | 0 pins over (worst 297.0 ps) | **3 pins at 336.8 ps** (`test_mode`) |
+| Top register clock slew, TT | 60 ps | **152.4 ps on 1 pin** | 40.0 ps |
+| Top port registers' clock spread | 46.9 ps | **91.9 ps**, lockup latch | **89.0 ps**, lockup latch |
+| Top static IR drop | 2.5% | 2.31% | 2.37% |
+| Top power, workload | stated | 602.2 mW | 602.2 mW |
+| Top detailed route | no violations | 0 after eleven passes | 0 after six passes |
+| Top's own cells (plan 34,000) | at most 80,000 | 40,950 synthesized, 38,265 at sign-off (buffers and ties aside) | same netlist, 38,265 |
+| Top die area | at most 166,012 um² | 166,011 um² | 160,049 um² (634.6 x 252.204 um) |
+| SLVT share | at most 25% | top 11.0%, slice 12.9% | top 11.2%, slice 12.5% |
+| Slices' clock against the top's registers | within 46.9 ps | worst -11.4 ps slow (u_slice0), +11.3 ps fast (u_slice5) | worst -7.9 ps slow (u_slice3), +11.9 ps fast (u_slice4) |
+| Scan flush | every chain | slice 4 chains, top 17 chains, pass | pass |
+| Four-state after reset | no unknown control output or field | RTL pass; netlist **fail** (5 unknown `axi_araddr` fields) | same |
+| Flat timing, both modes | 0 ps | setup -46.8 ps, hold -8.0 ps | setup -37.6 ps, hold -7.4 ps, 3 slew pins |
 
 
 ## Build, test and hand-off
@@ -133,20 +143,21 @@ Every result, from a clean checkout:
 `make signoff` (`scripts/signoff_all.sh`) takes both revisions through each
 phase side by side, with the thread counts pinned, since a stage repeats
 exactly only at the count that it ran with. The times are those of run
-release-1.0, on the machine's 15 cores and 47 GB:
+repair-layout, on the machine's 15 cores and 47 GB, where each top's clock
+tree started once its own slice's views were built and a CI dry run shared
+phases 1 and 2:
 
 | Phase | Steps, each revision beside the other | Threads | Time |
 |---|---|---|---|
 | 0 | the slice's synthesis | 8 | 1 min |
-| 1 | each slice to placement and its placed views; then the top's synthesis | 8 each; 6 | 8 min; 2 min |
-| 2 | each slice to GDS and its views, then its sign-off run, beside each top's floorplan, placement and bump file | 8 and 6 each | 61 to 70 min, then 8 min; 22 min |
-| 3 | each top's clock tree, routing and final report, with nothing beside them | 6, 7 for routing | 2 h 33 min (base), 2 h 46 min (strip) |
-| 4 | each top's sign-off run in turn; then each revision's project checks in turn | | 39 and 30 min; 13 and 14 min |
-| 5 | the pin comparison's own failure on a moved pin, then the comparison | | under 1 min |
+| 1 | each slice to placement and its placed views; then the top's synthesis | 8 each; 6 | 9 min; 2 min |
+| 2 | each slice to GDS and its views, then its sign-off run, beside each top's floorplan, placement and bump file | 8 and 6 each | 91 to 101 min, then 7 min; 39 min |
+| 3 | each top's clock tree, routing and final report | 6, 7 for routing | 2 h 18 min (strip), 2 h 17 min (base) |
+| 4 | each top's sign-off run in turn, and each revision's project checks | | 25 and 23 min; 9 and 8 min |
+| 5 | the pin comparison's own failure on a moved pin, then the comparison | | under 2 min |
 
-In all 5 h 51 min (15:10 to 21:01 UTC). `make handoff` then took 22 min for both revisions at 3 threads,
-and the release bars took 23 min a slice (at `-j 3`, beside the tops'
-routes) and 35 min a top.
+In all 4 h 56 min (13:11 to 18:07 UTC); `make handoff` then took 12 min for
+both revisions.
 
 The detailed routes of two tops side by side take about 19 GB each: with a
 third large session beside them the kernel stopped one for want of memory
