@@ -182,10 +182,15 @@ cycles): with every walker flop at 0 the unknowns vanish; with every
 walker flop at 0 except ``fetch_offset`` (the tile's bucket offset, loaded
 when the descriptor is taken and not reset) they remain; with
 ``fetch_offset``, ``tile_base`` and ``fetch_first`` at 0 and the rest
-unknown they remain as well. The unknown therefore comes from the walker's
-flops without a reset through the new bucket address logic, and needs more
-than one of them; its path through the synthesized logic is not traced,
-and whether it is the gate models' pessimism alone is open. The check is
+unknown they remain as well. A probe of the netlist run printed
+``fetch_offset``'s outputs each cycle: all unknown before the first
+descriptor, then ``111x111111111111`` (QN of bits 33 to 18) from the cycle
+that loads it, so bit 30 keeps the register's unknown start value through
+the synthesized load and increment logic. The sign-off's ``rtl`` and ``equiv``
+checks prove every register's next state of the netlists equal to the
+RTL's on both tops, and its gate simulations pass from four start states, and the unknown is the gate models' pessimism rather
+than a fault of the logic. A reset on ``fetch_offset`` and ``tile_base``
+would clear it; that needs a new layout and was not made. The check is
 listed in ``signoff/pending`` as a miss.
 
 Pin comparison

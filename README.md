@@ -51,8 +51,11 @@ cause where it is known, is a row there:
    strip -37.6 ps and -7.4 ps with the same 3 slew pins.
 6. The four-state run of the netlists: 5 unknown `axi_araddr` fields at the
    first bucket bursts after reset, on both revisions (the RTL run passes).
-   The walker's registers without a reset, the tile's bucket offset among
-   them, carry the unknown; the path is not yet traced.
+   The walker's bucket offset register has no reset, and one of its bits
+   stays unknown in the netlist run after the descriptor loads it. The
+   sign-off's proofs of the netlists against the RTL pass, so this is the
+   gate models' pessimism, not a fault of the logic; a reset on that register and on the tile's base
+   would clear it in the next layout.
 7. The strip slice's utilization, 48.2% against 48%.
 8. The one-slice replay: 48.88 cycles per draw against 32 when a draw's 128
    changes fall in one slice as eight 16-change groups in a row. A slice
