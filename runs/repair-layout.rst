@@ -226,7 +226,8 @@ What was not run
 ----------------
 
 The release bars and the ECO stage were not run. Under the narrowed pending
-rows, a run of the strip top's slack, clocks and electrical checks alone
-(``--only``) reads each of them OPEN; its goals check could not be judged
-in a run without the bench, and the base top's whole run was not repeated. Nothing was changed in the flow
+rows, a run of each top's slack, clocks and electrical checks alone
+(``--only``) reads every failing item OPEN (the base top's electrical check
+passes); the goals check could not be judged in those runs without the
+bench, and neither top's whole sign-off run was repeated. Nothing was changed in the flow
 between the stages.
