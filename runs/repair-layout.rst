@@ -225,9 +225,17 @@ Pictures: ``images/sdg_top_base_repair_routed.png`` and
 What was not run
 ----------------
 
-The release bars and the ECO stage were not run. Under the narrowed pending
-rows, a run of each top's slack, clocks and electrical checks alone
-(``--only``) reads every failing item OPEN (the base top's electrical check
-passes); the goals check could not be judged in those runs without the
-bench, and neither top's whole sign-off run was repeated. Nothing was changed in the flow
+The release bars and the ECO stage were not run.
+
+Second sign-off runs
+--------------------
+
+Each top's whole sign-off run again on the same build, with the pending
+rows narrowed to the items above, each into a folder of its own so that the
+hand-off manifests keep naming the recorded runs (18:25 to 19:10)::
+
+  SIGNOFF OPEN sdg_top-base (not signed off): 27 passed; open: slack, clocks, goals; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF OPEN sdg_top-strip (not signed off): 26 passed; open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passed on both, against the figures that the first runs wrote. Nothing was changed in the flow
 between the stages.
