@@ -55,8 +55,8 @@ where it is known, is a row of `signoff/pending`:
    The walker's bucket offset register has no reset, and one of its bits
    stays unknown in the netlist run after the descriptor loads it. The
    sign-off's proofs of the netlists against the RTL pass, so this is the
-   gate models' pessimism, not a fault of the logic; a reset on that register and on the tile's base
-   would clear it in the next layout.
+   gate models' pessimism, not a fault of the logic. A reset on that
+   register and on the tile's base would clear it in the next layout.
 7. The strip slice's utilization, 48.2% against 48%.
 8. The one-slice replay: 48.88 cycles per draw against 32 when a draw's 128
    changes fall in one slice as eight 16-change groups in a row. A slice
