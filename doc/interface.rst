@@ -1023,12 +1023,13 @@ resource.
        at the reset are abandoned on both sides.
    * - ``SLICE_ENABLE`` write while a tile is in flight
      - The tile in flight keeps the old enables. The new enables apply from
-       the next boundary between tiles at which the pipeline is empty. A write
-       that meets that boundary applies to the next tile or the one after
-       (order free). A tile is in flight from the record read of its first
-       draw. A tile taken before the write whose record reads have not begun
-       uses the new enables. With the block idle, a write applies to the next
-       tile.
+       the next boundary between tiles at which the pipeline is empty. A tile
+       is in flight from when the block takes its first bucket entry, after
+       the tile's first bucket beat is received and before its first record
+       burst is presented. A write performed before a tile's first bucket
+       beat is received applies to that tile, one performed after its first
+       record burst is presented does not, and in between either is possible
+       (order free). With the block idle, a write applies to the next tile.
    * - ``BUCKET_BASE`` write while tiles are queued
      - Tiles whose bucket read has not started use the new base, and for a
        tile whose read starts with the write the base is order free. A tile's

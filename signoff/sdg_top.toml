@@ -124,7 +124,7 @@ reason = "core reset, asserted asynchronously and released through sdg_reset_syn
 scheme = "qualified"
 from   = ["u_registers.read_data"]
 to     = ["u_ring_node.hold_data"]
-reason = "read data loaded at an access and held until the next one; no access is performed in core reset, and the next waits for the request to fall and rise again, so the data holds until the ring side has taken it on the synchronized acknowledge"
+reason = "read data loaded at an access and held until the next one; no access is performed in core reset, and the next waits for the request to fall and rise again, so the data holds until the ring side has taken it on the synchronized acknowledge; the exception, a request still raised when a core reset ends, is performed again no sooner than 16 core cycles (15 ns) after the reset fell, later than the ring side takes the data two ring cycles (10 ns) after the first flop of its synchronizer sees the acknowledge, and a ring side that missed the acknowledge takes the data of the second access"
 
 [[crossing]]
 scheme = "qualified"
