@@ -1643,13 +1643,16 @@ sign-off bench check on the RTL, where they become ``bench_replay_cycles``,
 ``bench_port_cycles_per_draw`` and ``bench_latency_cycles``. The run
 ``one_slice`` prints ``one_slice_replay_cycles`` for draws whose 128 changes
 all fall in slice 0, in the worst arrangement: 24 unchanged groups of slices
-1 to 7, then slice 0's eight 16-change groups in a row. It misses its goal,
-because a slice drains four entries a cycle and its hold stops the shared
-broadcast (Exact-count hold and input skid), so the groups behind a run of
-16-change groups to one slice wait. With slice 0's eight groups at random
-places among the 32 the figure is 37.75, and with one at every fourth place
-it is 32.00 (run one-slice-probe). The figures are given in the following
-table.
+1 to 7, then slice 0's eight 16-change groups in a row. The figure is the
+sustained rate: two tiles of eight such draws go back to back, and the first
+draw, which follows an empty pipeline, is left out of it and printed apart as
+``one_slice_first_draw_cycles``. The figure misses its goal, because a slice
+drains four entries a cycle and its hold stops the shared broadcast
+(Exact-count hold and input skid), so the groups behind a run of 16-change
+groups to one slice wait. In sustained replay with slice 0's eight groups at
+random places among the 32 the figure is 35.21, and with one at every fourth
+place it is 32.00 (run one-slice-sustained). The figures are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -1678,7 +1681,12 @@ table.
    * - ``one_slice_replay_cycles``
      - at most 32
      - 32
-     - 48.88
+     - 50.00
+     - ``one_slice``
+   * - ``one_slice_first_draw_cycles``
+     - none
+     - 32
+     - 32.00
      - ``one_slice``
 
 All twelve runs of the testbench pass on the RTL. Run ``ring`` writes

@@ -16,7 +16,7 @@ slice-slew30, top-slew30, clean-base3, strip-slice, strip-top, top-base4 and
 release-1.0, gather-skew2 and repair-layout are the sign-off runs'; the cell areas of run release-1.0 are
 the sign-off command's ``cell_area_um2``. Runs slice-input-slew and skew-probe built no
 layout: they read those of runs top-base4 and strip-top, and of run release-1.0.
-Run one-slice-probe ran the bench on the RTL alone.
+Runs one-slice-probe and one-slice-sustained ran the bench on the RTL alone.
 The rows of run gather-skew are its global-route repair's figures after
 hold repair, before the global routes' update, which broke them (setup
 -6,585.1 ps on the base top); its strip top stopped before the update.
@@ -87,4 +87,5 @@ repair-layout       sdg_slice  base      GDS         +14.1     0         +9.3   
 repair-layout       sdg_slice  strip     GDS         +17.2     0         +8.2       0                       clean       4,500
 repair-layout       sdg_top    base      GDS         -46.8     -734      -5.0       0 (before repair)       clean       8,935
 repair-layout       sdg_top    strip     GDS         -37.6     -340      -7.4       0 (before repair)       clean       8,660
+one-slice-sustained sdg_top    both      bench       not run   not run   not run    not run                 not run     not read
 =================== =========  ========  ==========  ========  ========  =========  ======================  ==========  ===============

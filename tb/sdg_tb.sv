@@ -175,9 +175,11 @@ module sdg_tb;
   int           l2_arready_low_percent;
   logic         l2_garble_errors;
   logic         measuring;
+  int           skip_draws;
   int           l2_errors;
   longint       stall_cycles;
   longint       group_cycles;
+  longint       skipped_group_cycles;
   longint       first_beat_cycle;
   longint       last_beat_cycle;
   longint       last_group_accept;
@@ -210,6 +212,7 @@ module sdg_tb;
     l2_arready_low_percent = 0;
     l2_garble_errors       = 1'b0;
     measuring              = 1'b0;
+    skip_draws             = 0;
     credit_mode            = 0;
     credit_depth           = 63;
     credit_probability     = 100;
@@ -248,9 +251,11 @@ module sdg_tb;
     .arready_low_percent (l2_arready_low_percent),
     .garble_errors       (l2_garble_errors),
     .measuring           (measuring),
+    .skip_draws          (skip_draws),
     .errors              (l2_errors),
     .stall_cycles        (stall_cycles),
     .group_cycles        (group_cycles),
+    .skipped_group_cycles(skipped_group_cycles),
     .first_beat_cycle    (first_beat_cycle),
     .last_beat_cycle     (last_beat_cycle),
     .last_group_accept   (last_group_accept)
@@ -653,13 +658,14 @@ module sdg_tb;
         end
         OP_MEASURE: begin
           if (x32[0]) begin
+            skip_draws          = (x32 >> 8) & 32'hFF;
             measuring           = 1'b1;
             window_start_ns     = $realtime;
             window_start_tokens = tokens;
           end else begin
             int draws;
             measuring = 1'b0;
-            draws     = tokens - window_start_tokens;
+            draws     = tokens - window_start_tokens - skip_draws;
             if (draws <= 0) fail("no draws in the measured window");
             else begin
               replay_cycles = real'(group_cycles) / real'(draws);
@@ -673,6 +679,9 @@ module sdg_tb;
             end else begin
               $display("FIGURE %s_replay_cycles %0.2f", test_name, replay_cycles);
               $display("FIGURE %s_port_cycles_per_draw %0.2f", test_name, port_cycles);
+              if (skip_draws > 0)
+                $display("FIGURE %s_first_draw_cycles %0.2f", test_name,
+                         real'(skipped_group_cycles) / real'(skip_draws));
             end
           end
         end

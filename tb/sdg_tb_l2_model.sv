@@ -31,10 +31,12 @@ module sdg_tb_l2_model (
   input  int             arready_low_percent,
   input  logic           garble_errors,
   input  logic           measuring,
+  input  int             skip_draws,
 
   output int             errors,
   output longint         stall_cycles,
   output longint         group_cycles,
+  output longint         skipped_group_cycles,
   output longint         first_beat_cycle,
   output longint         last_beat_cycle,
   output longint         last_group_accept
@@ -58,6 +60,7 @@ module sdg_tb_l2_model (
     errors            = 0;
     stall_cycles      = 0;
     group_cycles      = 0;
+    skipped_group_cycles = 0;
     first_beat_cycle  = -1;
     last_beat_cycle   = -1;
     last_group_accept = -1;
@@ -96,8 +99,18 @@ module sdg_tb_l2_model (
     return int'(offset >> 6);
   endfunction
 
+  // The measured window counts the draws whose record header beat is taken
+  // after it opens. Its first skip_draws draws are counted apart, in
+  // skipped_group_cycles, and left out of group_cycles and of the port
+  // window, so that the figures give the sustained rate. The R channel keeps
+  // the records in order, so a group beat belongs to the draw of the last
+  // header beat taken before it.
+  int headers_taken;
+
   always @(posedge measuring) begin
     group_cycles     = 0;
+    skipped_group_cycles = 0;
+    headers_taken    = 0;
     first_beat_cycle = -1;
     last_beat_cycle  = -1;
   end
@@ -155,18 +168,28 @@ module sdg_tb_l2_model (
       if (rvalid) begin
         int  index;
         logic is_group;
+        logic is_header;
         logic is_record;
+        logic counted;
         index     = line_index(bursts[0].address + 40'(beat_number) * 64);
         is_group  = index >= 0 && tags[index][3:2] == 2'(KIND_GROUP);
+        is_header = index >= 0 && tags[index][3:2] == 2'(KIND_HEADER);
         is_record = index >= 0 && tags[index][3:2] >= 2'(KIND_HEADER);
+        counted   = skip_draws == 0 ||
+                    (is_header ? headers_taken >= skip_draws : headers_taken > skip_draws);
         if (measuring) begin
-          if (first_beat_cycle < 0 && is_record) first_beat_cycle = cycle;
-          if (is_group) group_cycles++;
+          if (counted) begin
+            if (first_beat_cycle < 0 && is_record) first_beat_cycle = cycle;
+            if (is_group) group_cycles++;
+          end else if (is_group) begin
+            skipped_group_cycles++;
+          end
         end
         if (!rready) stall_cycles++;
         if (rready) begin
           beat_taken = 1'b1;
-          if (measuring) last_beat_cycle = cycle;
+          if (measuring && counted) last_beat_cycle = cycle;
+          if (measuring && is_header) headers_taken++;
           if (is_group) last_group_accept = cycle;
         end
       end

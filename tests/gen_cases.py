@@ -21,7 +21,7 @@ OP_TILE        = 0x01   # a64 descriptor
 OP_WAIT_IDLE   = 0x02   # x32 tokens expected in this segment
 OP_RING        = 0x03   # a64 ring word, b64 {alternative, expected}
 OP_WAIT        = 0x04   # x32 core cycles
-OP_MEASURE     = 0x05   # x32 1 start, 0 stop
+OP_MEASURE     = 0x05   # x32 {draws left out at the start, 1 start / 0 stop}
 OP_L2          = 0x06   # x32 {arready low %, rvalid gap %, latency}
 OP_CREDIT      = 0x07   # x32 {probability %, depth, mode}
 OP_OVERFLOW    = 0x08   # grant past 63 credits while idle
@@ -574,7 +574,9 @@ def case_one_slice(seed):
     heavy0 = list(range(256, 320, sdg.SLICES))
     case.tile([case.draw(full(others + heavy0))])
     case.wait_idle()
-    case.op(OP_MEASURE, x32=1)
+    # the window's first draw, after an empty pipeline, is left out of the
+    # sustained figure and printed on its own
+    case.op(OP_MEASURE, x32=(1 << 8) | 1)
     for _ in range(2):
         case.tile([case.draw({**{g: 0 for g in others}, **full(heavy0)}) for _ in range(8)])
     case.wait_idle()

@@ -58,8 +58,9 @@ where it is known, is a row of `signoff/pending`:
    gate models' pessimism, not a fault of the logic. A reset on that
    register and on the tile's base would clear it in the next layout.
 7. The strip slice's utilization, 48.2% against 48%.
-8. The one-slice replay: 48.88 cycles per draw against 32 when a draw's 128
-   changes fall in one slice as eight 16-change groups in a row. A slice
+8. The one-slice replay: 50.00 cycles per draw against 32 in sustained
+   replay when a draw's 128 changes fall in one slice as eight 16-change
+   groups in a row (a lone draw after an empty pipeline takes 32). A slice
    drains four entries a cycle and its hold stops the shared broadcast.
 
 Weaknesses found and not mended:
@@ -95,7 +96,7 @@ repair-layout's, unless a cell names another run.
 | Target | Limit | Base | Strip |
 |---|---|---|---|
 | Replay cycles per 32-group draw, 128 changes | at most 32 | 32.00 (bench `workload`, changes in every slice) | same netlist |
-| Replay cycles, 128 changes all in slice 0 | at most 32 | **miss**: 48.88 with slice 0's eight 16-change groups in a row after the other 24 (bench `one_slice`), 37.75 with them at random places; 32.00 at every fourth place (run one-slice-probe) | same netlist |
+| Replay cycles, 128 changes all in slice 0 | at most 32 | **miss**: 50.00 in sustained replay with slice 0's eight 16-change groups in a row after the other 24 (bench `one_slice`; 32 for a lone draw after an empty pipeline), 35.21 with them at random places, 32.00 at every fourth place (run one-slice-sustained) | same netlist |
 | Port cycles per draw (headers and buckets included) | stated, about 33.1 | 33.09 (bench `workload`) | same netlist |
 | Latency, AXI beat to last change on the state bus | at most 12 cycles | 12 (bench `latency`) | same netlist |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20 (commit `c86af78`), slice 29 / 20 | same |
