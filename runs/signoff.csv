@@ -1,7 +1,8 @@
 name,figure,value
 sdg_slice-base,bench_latency_cycles,12
-sdg_slice-base,bench_one_slice_port_cycles_per_draw,49.88
-sdg_slice-base,bench_one_slice_replay_cycles,48.88
+sdg_slice-base,bench_one_slice_first_draw_cycles,32
+sdg_slice-base,bench_one_slice_port_cycles_per_draw,51
+sdg_slice-base,bench_one_slice_replay_cycles,50
 sdg_slice-base,bench_port_cycles_per_draw,33.09
 sdg_slice-base,bench_power_window_end_ns,2421.9
 sdg_slice-base,bench_power_window_start_ns,354.6
@@ -19,8 +20,9 @@ sdg_slice-base,synth_cells,26497
 sdg_slice-base,timed_endpoints,23356
 sdg_slice-base,wire_length_um,219833
 sdg_slice-strip,bench_latency_cycles,12
-sdg_slice-strip,bench_one_slice_port_cycles_per_draw,49.88
-sdg_slice-strip,bench_one_slice_replay_cycles,48.88
+sdg_slice-strip,bench_one_slice_first_draw_cycles,32
+sdg_slice-strip,bench_one_slice_port_cycles_per_draw,51
+sdg_slice-strip,bench_one_slice_replay_cycles,50
 sdg_slice-strip,bench_port_cycles_per_draw,33.09
 sdg_slice-strip,bench_power_window_end_ns,2421.9
 sdg_slice-strip,bench_power_window_start_ns,354.6
@@ -38,8 +40,9 @@ sdg_slice-strip,synth_cells,26497
 sdg_slice-strip,timed_endpoints,23356
 sdg_slice-strip,wire_length_um,221676
 sdg_top-base,bench_latency_cycles,12
-sdg_top-base,bench_one_slice_port_cycles_per_draw,49.88
-sdg_top-base,bench_one_slice_replay_cycles,48.88
+sdg_top-base,bench_one_slice_first_draw_cycles,32
+sdg_top-base,bench_one_slice_port_cycles_per_draw,51
+sdg_top-base,bench_one_slice_replay_cycles,50
 sdg_top-base,bench_port_cycles_per_draw,33.09
 sdg_top-base,bench_power_window_end_ns,2421.9
 sdg_top-base,bench_power_window_start_ns,354.6
@@ -58,8 +61,9 @@ sdg_top-base,synth_cells,40942
 sdg_top-base,timed_endpoints,51230
 sdg_top-base,wire_length_um,1.1024e+06
 sdg_top-strip,bench_latency_cycles,12
-sdg_top-strip,bench_one_slice_port_cycles_per_draw,49.88
-sdg_top-strip,bench_one_slice_replay_cycles,48.88
+sdg_top-strip,bench_one_slice_first_draw_cycles,32
+sdg_top-strip,bench_one_slice_port_cycles_per_draw,51
+sdg_top-strip,bench_one_slice_replay_cycles,50
 sdg_top-strip,bench_port_cycles_per_draw,33.09
 sdg_top-strip,bench_power_window_end_ns,2421.9
 sdg_top-strip,bench_power_window_start_ns,354.6
