@@ -556,7 +556,8 @@ Sign-off status
 
 The block is not signed off. Its views are those of run repair-layout, the
 layout of commit ``7717daa``, listed above. The verdict of each level and
-revision is given in the following table.
+revision, from the full sign-off runs of commit ``da8b6f9`` on that layout
+(run one-slice-sustained), is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -565,11 +566,11 @@ revision is given in the following table.
    * - Level
      - Revision
      - Verdict
-     - Run repair-layout and open items
+     - Run repair-layout's build and open items
    * - ``sdg_slice``
      - base
      - SIGNOFF PASS
-     - 28 checks passed, none pending: setup +14.1 ps (SS), hold +9.3 ps
+     - 29 checks passed, none pending: setup +14.1 ps (SS), hold +9.3 ps
        (FF), IR drop 0.49%
    * - ``sdg_top``
      - base
@@ -583,7 +584,7 @@ revision is given in the following table.
    * - ``sdg_slice``
      - strip
      - SIGNOFF PASS
-     - 28 checks passed: setup +17.2 ps (SS), hold +8.2 ps (FF), IR drop
+     - 29 checks passed: setup +17.2 ps (SS), hold +8.2 ps (FF), IR drop
        0.43%. Its utilization, 48.2%, is over the 48% limit (level checks).
    * - ``sdg_top``
      - strip

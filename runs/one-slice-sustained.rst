@@ -61,3 +61,27 @@ Outcome
 
 The top's goal ``bench_one_slice_replay_cycles`` (at most 32) is missed at
 50.00 in sustained replay and stays in ``signoff/pending`` with that figure.
+
+Sign-off
+--------
+
+Every level's full sign-off was run on run repair-layout's build (the
+layout of commit ``7717daa``), each with its own output folder. The runs
+with ``--record`` at commit ``3a73ad6`` renewed only the one-slice bench
+figures in ``runs/signoff.csv``: 50 replay cycles, 51 port cycles per draw
+and 32 for the first draw, in place of 48.88 and 49.88. The runs without it
+at commit ``da8b6f9``, which carries that file, read::
+
+  SIGNOFF PASS sdg_slice-strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sdg_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN sdg_top-base (not signed off): 27 passed; open: slack, clocks, goals; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF OPEN sdg_top-strip (not signed off): 26 passed; open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Each top's goals check reads::
+
+  fail bench_one_slice_replay_cycles: 50 (at most 32) [open: ...]
+
+The other figures and failing items equal run repair-layout's (base setup
+-46.8 ps, hold -5.0 ps; strip setup -37.6 ps, hold -7.4 ps and 3 slew pins
+of ``test_mode``), and the record check passes: 22 items at each slice
+and 23 at each top.

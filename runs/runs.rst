@@ -16,7 +16,9 @@ slice-slew30, top-slew30, clean-base3, strip-slice, strip-top, top-base4 and
 release-1.0, gather-skew2 and repair-layout are the sign-off runs'; the cell areas of run release-1.0 are
 the sign-off command's ``cell_area_um2``. Runs slice-input-slew and skew-probe built no
 layout: they read those of runs top-base4 and strip-top, and of run release-1.0.
-Runs one-slice-probe and one-slice-sustained ran the bench on the RTL alone.
+Run one-slice-probe ran the bench on the RTL alone; run one-slice-sustained
+ran it too, then the full sign-off on run repair-layout's layouts, whose
+figures it moved only in the bench.
 The rows of run gather-skew are its global-route repair's figures after
 hold repair, before the global routes' update, which broke them (setup
 -6,585.1 ps on the base top); its strip top stopped before the update.

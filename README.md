@@ -26,18 +26,17 @@ hand-off; this layout replaces it.
 
 | Level | Base | Strip |
 |---|---|---|
-| `sdg_slice` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 28 checks |
+| `sdg_slice` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
 | `sdg_top` | SIGNOFF OPEN, 27 checks passed; open: slack, clocks, goals | SIGNOFF OPEN, 26 checks passed; open: slack, clocks, electrical, goals |
 | Project checks | scan flush and level checks pass; four-state (netlist) and flat timing fail | scan flush passes; four-state (netlist), flat timing and level checks fail |
 | Pin comparison (routed tops and slices) | **pass**: 880 west, east and south pins equal in position and layer, 114 north pins with the same x, layer and order 9.396 um lower, north edges 9.396 um apart, 708 slice pins equal; its self-test fails on a pin moved by one track | |
 | Hand-off views | built: GDS, LEF, Liberty at three corners, routed netlist, SPEF at three corners, SDC of both modes, each level with its manifest | the same set |
 
-The tops' verdicts are those of their second sign-off runs, on the same
-build with the pending rows narrowed to the items that fail; the first
-runs, which recorded the figures, read FAIL because the rows of that time
-did not cover hold in the shift mode, the base top's register clock slew or
-the strip top's slew on `test_mode`. Every miss, with its figure and cause
-where it is known, is a row of `signoff/pending`:
+The verdicts are those of the full sign-off runs at commit `da8b6f9` on run
+repair-layout's build (run one-slice-sustained). Their figures equal run
+repair-layout's, except the one-slice bench figures, which the testbench now
+measures in sustained replay. Every miss, with its figure and cause where
+it is known, is a row of `signoff/pending`:
 
 1. Top setup at the slow corner: base -46.8 ps on 55 endpoints, strip
    -37.6 ps on 30, the merge queues' read slot and head into the gather's
