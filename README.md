@@ -133,9 +133,8 @@ levels, the slice flow through placement with its placed-report gate and
 floorplan check, the checks' own failure on bad inputs, the placed slice's
 views, and `signoff run --early` on the placed slice and on the top's
 synthesized netlist. A dry run in a clean clone with an empty HOME passed
-10 of 10 in 9 min 51 s at commit `ff626ff` with the machine otherwise
-idle (51 min 30 s at commit `c86af78`, at low priority beside run
-repair-layout's slice routes and top placements).
+10 of 10 in 9 min 44 s at commit `05d5a53` with the machine otherwise
+idle.
 
 Every result, from a clean checkout:
 
