@@ -20,8 +20,8 @@ commit `7717daa`; later commits change tests, documents and records only.
 Run repair-layout is the build of record: `make signoff`'s phases for both
 revisions in a clean clone of that commit, one netlist of each level, then
 the project's checks, the pin comparison and `make handoff` (record in
-`runs/repair-layout.rst`, figures below from it unless a row names another
-run). Release 1.0 (tag `release-1.0`, commit `7b7dc6a`) was the previous
+`runs/repair-layout.rst`; the targets section names the run of each
+figure). Release 1.0 (tag `release-1.0`, commit `7b7dc6a`) was the previous
 hand-off; this layout replaces it.
 
 | Level | Base | Strip |
@@ -88,9 +88,10 @@ cells) and each level a goal on its die area, which both levels meet.
 
 ## Targets and measured figures
 
-Bench, coverage and mutant figures are the sign-off command's on the RTL of
-commit `7717daa` and later (tests only), and the rest are run
-repair-layout's, unless a cell names another run.
+Bench, coverage and mutant figures are those of run one-slice-sustained's
+sign-off runs at commit `da8b6f9` (the RTL of commit `7717daa`). The rest
+are run repair-layout's, which run one-slice-sustained read again unchanged
+on the same layout, unless a cell names another run.
 
 | Target | Limit | Base | Strip |
 |---|---|---|---|
@@ -98,7 +99,7 @@ repair-layout's, unless a cell names another run.
 | Replay cycles, 128 changes all in slice 0 | at most 32 | **miss**: 50.00 in sustained replay with slice 0's eight 16-change groups in a row after the other 24 (bench `one_slice`; 32 for a lone draw after an empty pipeline), 35.21 with them at random places, 32.00 at every fourth place (run one-slice-sustained) | same netlist |
 | Port cycles per draw (headers and buckets included) | stated, about 33.1 | 33.09 (bench `workload`) | same netlist |
 | Latency, AXI beat to last change on the state bus | at most 12 cycles | 12 (bench `latency`) | same netlist |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20 (commit `c86af78`), slice 29 / 20 | same |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, slice 29 / 20 (one more proved equivalent) | same |
 | Coverage, lines / branches | 90% / 90% | top 99.9% / 99.4%, slice 100% / 100% | same |
 | Slice setup / hold, worst corner | 0 ps | +14.1 / +9.3 ps | +17.2 / +8.2 ps |
 | Slice static IR drop | 0.5% | 0.49% | 0.43% |
